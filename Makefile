@@ -23,7 +23,8 @@ SDC_FUNC := flow/eauze_das_func.sdc
 SDC_SHIFT := flow/eauze_das_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) /opt/signoff/sdc.tcl
 
-.PHONY: all lib synth synth-lanes8 floorplan place scan-sim reset-sim test ci clean
+.PHONY: all lib synth synth-lanes8 floorplan place cts route eco final views signoff scan-sim reset-sim \
+  test ci clean
 
 all: place
 
@@ -117,8 +118,8 @@ place: floorplan
 
 # clock tree, routing and hand-off views
 CTS_SCRIPTS = flow/cts.tcl flow/reports.tcl $(SHARED_SCRIPTS)
-ROUTE_SCRIPTS = flow/route.tcl flow/reports.tcl $(SHARED_SCRIPTS)
-FINAL_SCRIPTS = flow/final.tcl flow/reports.tcl $(SHARED_SCRIPTS)
+ROUTE_SCRIPTS = flow/route.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
+FINAL_SCRIPTS = flow/final.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
 
 cts: OUT_DIR = $(BUILD)/cts
 cts: INPUT_DB = $(BUILD)/place/$(DESIGN).odb
@@ -142,6 +143,19 @@ route: cts
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl
 	@cat $(OUT_DIR)/reports/route_summary.rpt $(OUT_DIR)/reports/timing_summary.rpt
 
+# ECO on the routed database: one round of repair on extracted wires, or the database unchanged
+ECO_SCRIPTS = flow/eco.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
+eco: OUT_DIR = $(BUILD)/eco
+eco: INPUT_DB = $(BUILD)/route/$(DESIGN).odb
+eco: route
+	@$(STAGE) --name eco --stamp $(OUT_DIR)/stamp \
+	  --input $(ECO_SCRIPTS) $(INPUT_DB) $(SDC_FILES) $(LIB_DIR)/stamp \
+	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION) \
+	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/eco.log \
+	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
+	@cat $(OUT_DIR)/reports/eco_summary.rpt
+
 # The GDS is streamed by KLayout from the final DEF, with every layout in the kit's gds folder.
 # The SRAM has none in the kit and stays an empty cell, as its LEF abstract is all that exists.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -152,8 +166,8 @@ GDS_ALLOW_EMPTY := fakeram_256x64
 GDS_VARIABLES := KLAYOUT_PYTHON KLAYOUT_VERSION KLAYOUT_TECHNOLOGY KIT_GDS GDS_ALLOW_EMPTY
 
 final: OUT_DIR = $(BUILD)/final
-final: INPUT_DB = $(BUILD)/route/$(DESIGN).odb
-final: route
+final: INPUT_DB = $(BUILD)/eco/$(DESIGN).odb
+final: eco
 	@$(STAGE) --name final --stamp $(OUT_DIR)/stamp \
 	  --input $(FINAL_SCRIPTS) $(INPUT_DB) $(SDC_FILES) $(LIB_DIR)/stamp \
 	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION) \
@@ -170,10 +184,58 @@ final: route
 	  --output $(OUT_DIR)/$(DESIGN).gds
 	@tail -1 $(OUT_DIR)/gds.log
 
+# hand-off views from the final database: LEF, each mode's SDC as resolved on the layout, and a
+# Liberty model for each corner, each written in a session of its own
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+FINAL_DB := $(BUILD)/final/$(DESIGN).odb
+FINAL_SPEF := $(BUILD)/final/$(DESIGN).spef
+view_environment = env $(call environment,DESIGN PLATFORM_DIR SLOW_LIBS FAST_LIBS) INPUT_DB=$(FINAL_DB) \
+  SPEF=$(FINAL_SPEF) OUT_DIR=$(VIEWS_DIR)
+corner_libs = $(call build_liberty,$(shell echo $(1) | tr a-z A-Z),$(FLAVOURS)) $(MACRO_LIBS)
+
+views: final
+	@$(STAGE) --name views-lef --stamp $(VIEWS_DIR)/lef.stamp \
+	  --input flow/views.tcl $(FINAL_DB) --setting "OPENROAD_VERSION=$(OPENROAD_VERSION)" \
+	  --output $(VIEWS_DIR)/$(DESIGN).lef --log $(VIEWS_DIR)/lef.log \
+	  -- $(view_environment) VIEW=lef openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl
+	@for mode in func shift; do \
+	  $(STAGE) --name views-sdc-$$mode --stamp $(VIEWS_DIR)/$$mode.stamp \
+	  --input flow/views.tcl flow/platform.tcl $(FINAL_DB) $(FINAL_SPEF) $(SDC_FILES) $(LIB_DIR)/stamp \
+	  --setting "OPENROAD_VERSION=$(OPENROAD_VERSION)" \
+	  --output $(VIEWS_DIR)/$(DESIGN)_$$mode.sdc --log $(VIEWS_DIR)/sdc_$$mode.log \
+	  -- $(view_environment) VIEW=sdc MODE=$$mode MODE_SDC=flow/$(DESIGN)_$$mode.sdc \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl || exit 1; \
+	done
+	@$(foreach corner,$(VIEW_CORNERS),$(STAGE) --name views-liberty-$(corner) \
+	  --stamp $(VIEWS_DIR)/$(corner).stamp \
+	  --input flow/views.tcl $(FINAL_DB) $(FINAL_SPEF) $(VIEWS_DIR)/$(DESIGN)_func.sdc $(LIB_DIR)/stamp \
+	  --setting "OPENROAD_VERSION=$(OPENROAD_VERSION)" \
+	  --output $(VIEWS_DIR)/$(DESIGN)_$(corner).lib --log $(VIEWS_DIR)/liberty_$(corner).log \
+	  -- $(view_environment) VIEW=liberty CORNER=$(corner) CORNER_LIBS='$(call corner_libs,$(corner))' \
+	  FUNC_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl &&) true
+	@ls $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/*.lib $(BUILD)/final/$(DESIGN).gds \
+	  $(BUILD)/final/$(DESIGN).v $(FINAL_SPEF)
+
+# the whole sign-off: every stage from the netlist to GDS and the hand-off views, the scan shift and
+# reset simulations, the project's own target scripts on the final database, then the sign-off
+# command. Every part runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) views NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) scan-sim SCAN_SIM_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) design-targets TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) clock-targets CLOCK_TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) power-targets TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) || status=1; \
+	exit $$status
+
 # scan shift through every chain, on the placed database or, with SCAN_SIM_STAGE = final, the final one
 SCAN_SIM_STAGE ?= place
 SCAN_SIM_DIR = build/scan_sim/$(SCAN_SIM_STAGE)
-SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
+# The clock tree stage stitches the chains again leaf by leaf and writes its own list.
+SCAN_CHAINS = $(BUILD)/$(if $(filter floorplan place,$(SCAN_SIM_STAGE)),place,cts)/scan_chains.txt
 VERILATOR_VERSION := $(shell verilator --version 2>/dev/null)
 
 scan-sim: $(SCAN_SIM_STAGE)

@@ -234,13 +234,15 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.6 wide to 1 high at 53% starting utilization of
-the synthesized area (standard cells and SRAMs). The trial netlist at
-``LANES`` = 4 has 50,228 cells in 6,318 um2, and the eight SRAMs take 5,618 um2
-of outline, so the core needs 11,936 / 0.53 = 22,521 um2. With the height a
-whole number of 2.16 um steps (eight rows), so that a bank flush with either
-core edge has its pins on the M4 tracks, the core is 189.594 x 118.800 um
-(1.596 to 1). A 4.32 um margin for the core ring gives a die of 198.234 x
-127.440 um. The outline is frozen at RTL freeze.
+the synthesized area (standard cells and SRAMs). At RTL freeze (the RTL of
+commit 52438fd) the netlist at ``LANES`` = 4 has 50,343 cells in 6,330 um2 of
+standard-cell outline, and the eight SRAMs take 5,618 um2, so the core needs
+11,948 / 0.53 = 22,543 um2. With the height a whole number of 2.16 um steps
+(eight rows), so that a bank flush with either core edge has its pins on the M4
+tracks, the core is 189.756 x 118.800 um (1.597 to 1). A 4.32 um margin for the
+core ring gives a die of 198.396 x 127.440 um (25,283 um2). The outline is
+frozen with the RTL; ``flow/floorplan.tcl`` computes it from the netlist and
+``scripts/check_floorplan.py`` checks it against these rules.
 
 * West band: input and head registers against the west edge, sequencer, warp,
   address generator. Register port and crossings in the south-west corner.

@@ -68,6 +68,15 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
   -no_obstruction_aware -dont_use_dummy_load -repair_clock_nets
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
+# tree cells
+proc is_gate {inst} {
+  return [regexp {^ICGx} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
 # stray sinks
 # The tree builder hung a few registers on a net that otherwise drives leaf buffers, which clocks
 # them a whole level early. Each moves to the leaf of the nearest of those buffers.
@@ -109,6 +118,54 @@ foreach net [$block getNets] {
 }
 puts "clock tree: $strays registers moved from a branch net to a leaf"
 
+# A net's loads split in two halves along its longer side, the second half moved to a copy of the
+# driver on the same input net, and each driver placed in the middle of its loads.
+proc place_at_centre {inst iterms} {
+  set x_values {}
+  set y_values {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend x_values $x
+    lappend y_values $y
+  }
+  set master [$inst getMaster]
+  set centre_x [expr {([tcl::mathfunc::min {*}$x_values] + [tcl::mathfunc::max {*}$x_values]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$y_values] + [tcl::mathfunc::max {*}$y_values]) / 2}]
+  $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+}
+
+proc split_in_two {net} {
+  global block split_count
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set x_values [lmap load $loads {lindex $load 1}]
+  set y_values [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]}]
+  set height [expr {[tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set buffer [[$net getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split$split_count"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split$split_count"]
+  incr split_count
+  $copy_net setSigType CLOCK
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load [lrange $sorted $half end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+  }
+  place_at_centre $buffer [lmap load [lrange $sorted 0 [expr {$half - 1}]] {lindex $load 0}]
+  place_at_centre $copy [lmap load [lrange $sorted $half end] {lindex $load 0}]
+  return $copy_net
+}
+
 # wide leaves
 # The tree builder left some leaves spanning 50 um or more, where the placer had pulled registers
 # away from the rest of their gate's group. Such a leaf is split in two along its longer side, the
@@ -140,29 +197,13 @@ proc split_leaf {net} {
   set width [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]}]
   set height [expr {[tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
   set buffer [[$net getFirstOutput] getInst]
-  set master [$buffer getMaster]
   if {$width + $height > 30 * $dbu && [llength $sinks] > 1} {
-    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set copy [odb::dbInst_create $block $master "[$buffer getName]_split$split_count"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split$split_count"]
-    incr split_count
-    $copy_net setSigType CLOCK
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach sink [lrange $sorted $half end] {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
+    set copy_net [split_in_two $net]
     split_leaf $net
     split_leaf $copy_net
     return
   }
-  set centre_x [expr {([tcl::mathfunc::min {*}$x_values] + [tcl::mathfunc::max {*}$x_values]) / 2}]
-  set centre_y [expr {([tcl::mathfunc::min {*}$y_values] + [tcl::mathfunc::max {*}$y_values]) / 2}]
-  $buffer setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  place_at_centre $buffer [lmap sink $sinks {lindex $sink 0}]
 }
 
 set split_count 0
@@ -179,21 +220,98 @@ foreach net $leaves {
 }
 puts "clock tree: $split_count wide leaves split"
 
+# clock slew
+# Sign-off holds every clock pin to 60 ps at TT. On this tree the worst pins were buffer inputs at
+# the end of long wires (up to 229 ps, an ICGx1 driving a subtree 60 um away), where the slew comes
+# from the wire and differs little between corners. Each tree driver whose loads see more than
+# 45 ps at SS on placement estimates takes the next size up; one already at the largest size has its
+# farther half of loads moved to a copy of itself, as a wide leaf is split. Routed wires read up to
+# 15 ps more slew than the estimate, hence the margin.
+set slew_limit 45.0
+set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L}
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set slow_scene [list [sta::find_scene ss]]
+
+proc pin_slew {iterm} {
+  global slow_scene
+  set worst 0.0
+  foreach vertex [[get_pins [string map {\\ {}} [$iterm getName]]] vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $slow_scene max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set worst [expr {max($worst, [pin_slew $iterm])}]
+    }
+  }
+  return $worst
+}
+
+proc next_size {master sizes} {
+  set index [lsearch -exact $sizes [$master getName]]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    return ""
+  }
+  return [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+}
+
+set slew_resized 0
+set slew_split 0
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set over {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] && ![is_gate $inst]} {
+      continue
+    }
+    if {[net_slew $net] > $slew_limit} {
+      lappend over $net
+    }
+  }
+  if {[llength $over] == 0} {
+    break
+  }
+  set unmended 0
+  foreach net $over {
+    set inst [[$net getFirstOutput] getInst]
+    set bigger [next_size [$inst getMaster] [expr {[is_gate $inst] ? $gate_sizes : $buffer_sizes}]]
+    if {$bigger ne ""} {
+      $inst swapMaster $bigger
+      incr slew_resized
+    } elseif {[is_buffer $inst] && [llength [$net getITerms]] > 2} {
+      split_in_two $net
+      incr slew_split
+    } else {
+      incr unmended
+    }
+  }
+  puts "clock tree: slew round $round, [llength $over] nets over the limit, $unmended left as they are"
+}
+puts "clock tree: $slew_resized tree drivers sized up and $slew_split nets split for clock slew"
+
 # gate groups
 # The tree builder balances the trees below the clock gates only roughly, and the registers behind
 # some gates were clocked 40 ps ahead of the mean while others came 50 ps after it. Each group is
 # therefore brought towards the mean at SS in two rounds. A late group's head moves its clock pin up
 # the tree to the net whose arrival makes up the difference, and an early one gets delay buffers in
 # front of its clock pin. A group is the registers behind one clock gate, or the ungated registers
-# below the top buffer of their own tree.
-proc is_gate {inst} {
-  return [regexp {^ICGx} [[$inst getMaster] getName]]
-}
-
-proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-
+# below the top buffer of their own tree. A last round treats each leaf the same way, with a wider
+# tolerance, because a late leaf of the ungated tree put a port register 48 ps after the mean,
+# beyond the 47 ps that sign-off allows.
 proc input_pin {inst} {
   return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
 }
@@ -241,16 +359,43 @@ proc arrival_at {iterm} {
 }
 
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# delay buffers in front of a clock pin, each a BUFx4 placed at the pin
+proc delay_clock_pin {pin stages} {
+  global block delay_master delay_count
+  lassign [$pin getAvgXY] found x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
+    set delayed_net [odb::dbNet_create $block clock_delayed_$delay_count]
+    incr delay_count
+    $delayed_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm Y] connect $delayed_net
+    $pin connect $delayed_net
+  }
+}
 set delay_count 0
-set tolerance [sta::time_ui_sta 10]
-foreach round {1 2} {
+set round 0
+foreach {level tolerance} {group 10 group 10 leaf 20} {
+  incr round
+  set tolerance [sta::time_ui_sta $tolerance]
   array unset reaches_gate_of
   estimate_parasitics -placement
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
   set times [dict create]
   set all {}
   dict for {pin corners} $latencies {
-    set head [group_head [[sta::sta_to_db_pin $pin] getNet]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$level eq "group"} {
+      set head [group_head $net]
+    } elseif {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]} {
+      set head [$driver getInst]
+    } else {
+      set head ""
+    }
     if {$head ne ""} {
       dict lappend times $head [dict get $corners ss]
     }
@@ -287,27 +432,136 @@ foreach round {1 2} {
         incr moved
       }
     } elseif {$late < -$tolerance} {
-      # A BUFx4 in front of a gate adds about 33 ps at SS.
-      set stages [expr {int(round(-$late / [sta::time_ui_sta 33]))}]
-      lassign [$pin getAvgXY] found x y
-      for {set stage 0} {$stage < $stages} {incr stage} {
-        set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
-        set delayed_net [odb::dbNet_create $block clock_delay_$delay_count]
-        incr delay_count
-        $delayed_net setSigType CLOCK
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect [$pin getNet]
-        $pin disconnect
-        [$buffer findITerm Y] connect $delayed_net
-        $pin connect $delayed_net
-      }
+      # A BUFx4 in front of a gate or a leaf buffer adds about 33 ps at SS.
+      delay_clock_pin $pin [expr {int(round(-$late / [sta::time_ui_sta 33]))}]
       incr delayed
     }
   }
-  puts [format "clock tree: round %d, mean arrival %.1f ps at ss, %d groups moved up, %d delayed" \
-    $round [expr {$target * 1e12}] $moved $delayed]
+  puts [format "clock tree: round %d by %s, mean arrival %.1f ps at ss, %d moved up, %d delayed" \
+    $round $level [expr {$target * 1e12}] $moved $delayed]
 }
+
+# port registers
+# Sign-off holds every register on a port path within 5% of the period (47.2 ps) of the clock's mean
+# arrival, at every corner. After the rounds above two of them still sat 55 to 63 ps from it. Each
+# clk_core port register more than 30 ps from the mean at SS moves its clock pin to the leaf, driven
+# within 25 um and behind the same clock gate, whose registers arrive nearest the mean (within 15 ps);
+# an early one with no such leaf gets delay buffers in front of its clock pin instead.
+proc gate_of {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[is_gate $inst]} {
+      return [$inst getName]
+    }
+    if {![is_buffer $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set port_registers [dict create]
+set port_names [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] \
+  {^(scan_en|test_mode)$}]
+foreach path_end [find_timing_paths -from [get_ports $data_inputs] -path_delay min_max \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {[get_full_name $pin] ni $port_names} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay min_max -group_path_count 100000 \
+                    -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  set pin [get_property $path_end startpoint]
+  if {[get_full_name $pin] ni $port_names} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+
+estimate_parasitics -placement
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+set all {}
+dict for {pin corners} $latencies {
+  lappend all [dict get $corners ss]
+}
+set target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set port_tolerance [sta::time_ui_sta 30]
+set reach [expr {25 * $dbu}]
+
+# the mean arrival of the registers on each leaf, with the leaf driver's place and clock gate
+# Only leaves are candidates: a register hung on a trunk net got a long stub and a slow edge.
+set leaf_times [dict create]
+dict for {pin corners} $latencies {
+  dict lappend leaf_times [[[sta::sta_to_db_pin $pin] getNet] getName] [dict get $corners ss]
+}
+set taps {}
+dict for {net_name values} $leaf_times {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength $values] >= 24} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ([is_buffer [$iterm getInst]] || [is_gate [$iterm getInst]])} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    lassign [$driver getAvgXY] found x y
+    lappend taps [list $net $x $y [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [gate_of $net]]
+  }
+}
+
+set realigned 0
+set port_delayed 0
+set port_report [open $report_dir/port_registers.rpt w]
+puts $port_report [format "mean register clock arrival at ss: %.1f ps, %d port registers" \
+  [expr {$target * 1e12}] [dict size $port_registers]]
+dict for {pin corners} $latencies {
+  set iterm [sta::sta_to_db_pin $pin]
+  set name [[$iterm getInst] getName]
+  if {![dict exists $port_registers [string map {\\ {}} $name]]} {
+    continue
+  }
+  set late [expr {[dict get $corners ss] - $target}]
+  if {abs($late) <= $port_tolerance} {
+    continue
+  }
+  set net [$iterm getNet]
+  set gate [gate_of $net]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap tap_net tap_x tap_y arrival tap_gate
+    if {$tap_net eq $net || $tap_gate ne $gate || abs($tap_x - $x) + abs($tap_y - $y) > $reach} {
+      continue
+    }
+    set error [expr {abs($arrival - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $tap_net
+      set best_error $error
+    }
+  }
+  if {$best ne "" && $best_error <= $port_tolerance / 2} {
+    $iterm disconnect
+    $iterm connect $best
+    incr realigned
+    puts $port_report [format "%s: %+.1f ps, moved to %s, whose registers arrive %.1f ps from the mean" \
+      $name [expr {$late * 1e12}] [$best getName] [expr {$best_error * 1e12}]]
+  } elseif {$late < 0} {
+    set stages [expr {max(1, int(round(-$late / [sta::time_ui_sta 33])))}]
+    delay_clock_pin $iterm $stages
+    incr port_delayed
+    puts $port_report [format "%s: %+.1f ps, %d delay buffers" $name [expr {$late * 1e12}] $stages]
+  } else {
+    puts $port_report [format "%s: %+.1f ps, no leaf nearer the mean within reach" $name [expr {$late * 1e12}]]
+  }
+}
+close $port_report
+puts "clock tree: $realigned port registers moved to another net, $port_delayed delayed"
 
 # bank clocks on the register tree
 # Banks whose stand-ins ended on one leaf get one buffer of the leaf's own size between their
@@ -382,6 +636,159 @@ close $bank_report
 
 estimate_parasitics -placement
 
+# scan chains by leaf
+# Placement stitched each chain in bands by location, so neighbours in a chain sat on different
+# branches of the tree, often behind different clock gates. Their shift paths then carried the
+# skew between the branches and the derate on both, and hold repair put 5,811 cells on them, 2,631
+# chains of buffers ending at SI pins (run route-1). Each chain keeps its flops and its ends' ports but
+# is stitched again leaf by leaf: from the scan_in pin it takes the nearest leaf, walks its flops
+# nearest first, then goes on to the leaf nearest the last flop. Neighbours then share their whole
+# clock path except at the step between two leaves. No chain ends on a synchronizer's first stage.
+proc first_stage {inst} {
+  set name [$inst getName]
+  return [expr {[string match {*u_sync_*first_stage*} $name] || [string match {*u_rst_*_sync.first_stage*} $name]}]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc flop_place {inst} {
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  return [list $x $y]
+}
+
+set chain_file [open $out_dir/scan_chains.txt w]
+set order_file [open $out_dir/scan_chain_flops.txt w]
+puts $chain_file "# chain clock length first_flop last_flop"
+puts $order_file "# chain position flop"
+set ports [dict create]
+foreach bterm [$block getBTerms] {
+  dict set ports [string map {\\ {}} [$bterm getName]] $bterm
+}
+set scan_length_before 0
+set scan_length_after 0
+for {set chain 0} {[dict exists $ports "scan_in\[$chain\]"]} {incr chain} {
+  # the chain as stitched, from its scan_in pin through any port buffer
+  set in_net [[dict get $ports "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set net $in_net
+  set visited [dict create]
+  while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
+    dict set visited [$net getName] 1
+    set next ""
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      } elseif {[llength $flops] == 0 && [is_buffer [$iterm getInst]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$next ne ""} {
+      if {[llength $flops] == 0} {
+        set head_net $net
+      }
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    } elseif {$buffer ne ""} {
+      set net [[$buffer findITerm Y] getNet]
+    } else {
+      break
+    }
+  }
+  set out_buffer [$block findInst scan_out_buffer_$chain]
+  if {[llength $flops] == 0 || $out_buffer eq "NULL" || [[$out_buffer findITerm A] getNet] ne $net} {
+    error "scan chain $chain: could not trace it from scan_in to scan_out_buffer_$chain"
+  }
+  set clock [lindex [lindex [get_property [get_pins [string map {\\ {}} "[[lindex $flops 0] getName]/CLK"]] clocks] 0]]
+  set clock [expr {$clock eq "" ? "" : [get_name $clock]}]
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    set scan_length_before [expr {$scan_length_before + \
+      [distance [flop_place [lindex $flops [expr {$index - 1}]]] [flop_place [lindex $flops $index]]]}]
+  }
+
+  # leaves and the walk
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set bterm [dict get $ports "scan_in\[$chain\]"]
+  set box [$bterm getBBox]
+  set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set order {}
+  while {[dict size $leaves] > 0} {
+    set best ""
+    dict for {leaf members} $leaves {
+      foreach inst $members {
+        set gap [distance $here [flop_place $inst]]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $leaf
+          set best_gap $gap
+        }
+      }
+    }
+    set members [dict get $leaves $best]
+    dict unset leaves $best
+    while {[llength $members] > 0} {
+      set nearest 0
+      set nearest_gap ""
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        set gap [distance $here [flop_place [lindex $members $index]]]
+        if {$nearest_gap eq "" || $gap < $nearest_gap} {
+          set nearest $index
+          set nearest_gap $gap
+        }
+      }
+      set inst [lindex $members $nearest]
+      set members [lreplace $members $nearest $nearest]
+      lappend order $inst
+      set here [flop_place $inst]
+    }
+  }
+  set index [llength $order]
+  while {[incr index -1] >= 0 && [first_stage [lindex $order $index]]} {}
+  if {$index < 0} {
+    error "scan chain $chain holds only synchronizer first stages"
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+  # stitching again
+  set previous $head_net
+  set position 0
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $order_file "$chain $position [string map {\\ {}} [$inst getName]]"
+    incr position
+    if {$position > 1} {
+      set scan_length_after [expr {$scan_length_after + [distance $last_place [flop_place $inst]]}]
+    }
+    set last_place [flop_place $inst]
+  }
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $previous
+  $out_buffer setLocation {*}[[lindex $order end] getLocation]
+  set first [string map {\\ {}} [[lindex $order 0] getName]]
+  set last [string map {\\ {}} [[lindex $order end] getName]]
+  puts $chain_file "$chain $clock [llength $order] $first $last"
+  set leaf_names [dict create]
+  foreach inst $order {
+    dict set leaf_names [[[$inst findITerm CLK] getNet] getName] 1
+  }
+  puts "scan chain $chain: $clock, [llength $order] flops on [dict size $leaf_names] leaves, $first to $last"
+}
+close $chain_file
+close $order_file
+puts [format "scan chains: flop-to-flop length %.0f um before, %.0f um after stitching by leaf" \
+  [expr {double($scan_length_before) / $dbu}] [expr {double($scan_length_after) / $dbu}]]
+estimate_parasitics -placement
+
 # constraints on the built tree
 # Sourced again, the port delays follow the propagated clocks' mean arrival at the registers.
 set ::clock_tree_built 1
@@ -407,6 +814,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# The kit's hold buffers (HB1xp67 to HB4xp67), barred with the other weak cells, give the most
+# delay for their area, so hold repair may use them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 set start [clock seconds]
 repair_timing -hold -hold_margin 10 -verbose
 puts "hold repair: [expr {[clock seconds] - $start}] s"

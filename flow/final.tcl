@@ -1,16 +1,6 @@
 # Hand-off views of the routed block: database, DEF, netlists and parasitics
 
-read_db $::env(INPUT_DB)
-source [file join [file dirname [info script]] platform.tcl]
-source [file join [file dirname [info script]] reports.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-
-set block [ord::get_db_block]
-set out_dir $::env(OUT_DIR)
-set report_dir $out_dir/reports
-file mkdir $report_dir
-set design $::env(DESIGN)
+source [file join [file dirname [info script]] routed_stage.tcl]
 
 global_connect
 check_placement
@@ -45,6 +35,12 @@ report_clock_summary $report_dir/clock_tree.rpt
 report_checks -scenes ss -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
   > $report_dir/setup_ss.rpt
 report_checks -scenes ff -path_delay min -group_path_count 20 > $report_dir/hold_ff.rpt
+
+# pictures of the routed block, with the supply straps hidden: all nets, then the clock nets alone
+set ::env(QT_QPA_PLATFORM) offscreen
+set hidden_supply [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+save_image -width 2000 {*}$hidden_supply $report_dir/${design}_routed.png
+save_image -width 2000 {*}$hidden_supply -display_option {Nets/Signal false} $report_dir/${design}_clock.png
 
 # cell counts
 set counts [dict create]

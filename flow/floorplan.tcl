@@ -199,6 +199,52 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -macro -name banks -cells [$bank_master getName] -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid banks -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 pdngen
+
+# V1 end caps
+# pdngen draws each stack's V1 array with 2 nm of M2 beyond its end cuts. The deck then holds
+# those cuts 30 nm corner to corner from any other V1 without a 5 nm M2 end cap (V1.S.3), a rule
+# that the router, knowing only the LEF's cut spacing, does not see: in run route-1 it put signal
+# and cell vias 27.7 nm from them (188 markers in 52 of the 260 windows, every one at an end of a
+# stack array). A patch of M2 on each array, reaching 8 nm beyond its end cuts, gives those cuts an
+# end cap, against which 27 nm is the spacing (V1.S.4).
+set tech [[ord::get_db] getTech]
+set m2_layer [$tech findLayer M2]
+set end_cap [expr {round(0.008 * [$block getDbUnitsPerMicron])}]
+set capped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set patches {}
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} {
+        continue
+      }
+      set cut_edges {}
+      set pad ""
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} {
+          continue
+        } elseif {[$layer getName] eq "V1"} {
+          lappend cut_edges [$box xMin] [$box xMax]
+        } elseif {[$layer getName] eq "M2"} {
+          set pad [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {$pad eq "" || [llength $cut_edges] == 0} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      lassign $pad x1 y1 x2 y2
+      lappend patches [list [expr {$x + min($x1, [tcl::mathfunc::min {*}$cut_edges] - $end_cap)}] [expr {$y + $y1}] \
+        [expr {$x + max($x2, [tcl::mathfunc::max {*}$cut_edges] + $end_cap)}] [expr {$y + $y2}]]
+    }
+    foreach patch $patches {
+      odb::dbSBox_create $swire $m2_layer {*}$patch STRIPE
+      incr capped
+    }
+  }
+}
+puts "power grid: $capped V1 arrays given M2 end caps"
 check_power_grid -net VDD
 check_power_grid -net VSS
 

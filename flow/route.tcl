@@ -1,19 +1,10 @@
 # Global and detailed routing, antennas and filler cells
 
-read_db $::env(INPUT_DB)
-source [file join [file dirname [info script]] platform.tcl]
-source [file join [file dirname [info script]] reports.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set out_dir $::env(OUT_DIR)
-set report_dir $out_dir/reports
-file mkdir $report_dir
+source [file join [file dirname [info script]] routed_stage.tcl]
 
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # Signals and clocks stay on M2 to M7. M8 and M9 carry only the supply grid.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -29,11 +20,13 @@ report_slack_summary $report_dir/timing_global_route.rpt
 
 # repair on global-route wires
 # Repair only acts on what the wires from global routing break. The legalizer then makes room for
-# new and resized cells, and their nets are routed again.
+# new and resized cells, and their nets are routed again. The margins are wide because extraction
+# after detailed routing read up to 13 ps less hold at the SRAM inputs and 45 ps more slew on long
+# port nets than the global-route estimate.
 set start [clock seconds]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
@@ -60,6 +53,9 @@ puts "detailed route: [expr {[clock seconds] - $start}] s"
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 puts "antenna violations after detailed route: $antenna_violations"
 
+# The routed database is kept before filling, so that a failure from here on costs no second route.
+write_db $out_dir/$::env(DESIGN)_unfilled.odb
+
 # filler cells
 # Fillers of every flavour, because repair puts a few SLVT cells among the LVT ones and the placer
 # wants a filler for each implant. Plain fillers only: the decap cells carry M1 shapes that could
@@ -85,19 +81,12 @@ if {[file exists $report_dir/route_drc.rpt]} {
   }
   close $drc_file
 }
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set wire_length [expr {$wire_length + [[$net getWire] getLength]}]
-}
 set summary [open $report_dir/route_summary.rpt w]
-set line [format "detailed route: %d violations, %.0f um of signal and clock wire" $violations \
-  [expr {double($wire_length) / $dbu}]]
+set line "detailed route: $violations violations"
 puts $line
 puts $summary $line
 close $summary
+report_wire_length -net * -detailed_route -summary
 
 # timing on extracted wires
 define_process_corner -ext_model_index 0 X

@@ -81,7 +81,7 @@ close $fh
 abc -script $::env(SYNTH_ABC_SCRIPT) -constr $constraints {*}$liberty_args {*}$logic_args
 
 # netlist cleanup
-splitnets -ports
+# Ports stay buses, as in the RTL, so that the netlist's ports carry the RTL's names.
 opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_$vt H -locell TIELOx1_ASAP7_75t_$vt L
 insbuf -buf BUFx2_ASAP7_75t_$vt A Y

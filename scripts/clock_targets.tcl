@@ -43,6 +43,14 @@ foreach port {clk_core clk_cfg} {
   }
 }
 read_sdc $::env(CLOCK_SDC)
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which shift mode does through
+# scan_en, so it would reach only the ungated registers. The clock tree is the same wires and cells
+# with SE free, and sign-off times those registers through the gates, so this script lifts the case
+# on scan_en to trace the tree; every other constraint of the mode stays.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "note: shift mode, case analysis on scan_en lifted to trace the clock through the clock gates"
+}
 
 # parasitics
 set routed 0
