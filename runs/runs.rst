@@ -18,6 +18,11 @@ place-4   b0fb1f8  placement, scan   -45.8    -70.0     -14.2    \-       \-    
 place-5   8b58e44  placement, scan   +7.5     0.0       -14.2    \-       \-    50,228, 6,318 um2   `place_timing.rst`_
 place-6   8b58e44  placement, scan   +7.5     0.0       -14.2    0        \-    50,228, 6,318 um2   `place_trial.rst`_
 route-1   52438fd  detailed route    +4.2     0.0       +5.0     0        0     59,176 after tree   `route_trial.rst`_
+signoff-0 52b23d2  whole sign-off    +12.7    0.0       -8.4     \-       188   route-1 layout      `signoff_trial.rst`_
+route-2   164996c  detailed route    +14.4    0.0       -19.9    0        0     @@ROUTE2_CELLS@@    `route_2.rst`_
+signoff-2 164996c  whole sign-off    +14.4    0.0       -19.9    \-       12    route-2 layout      `route_2.rst`_
+eco-1     @@ECO_COMMIT@@  ECO, full reroute @@ECO_SETUP@@ @@ECO_TNS@@ @@ECO_HOLD@@ \-  @@ECO_DRC@@ @@ECO_CELLS@@ `route_2.rst`_
+signoff-1 @@ECO_COMMIT@@  whole sign-off    @@S1_SETUP@@ @@S1_TNS@@ @@S1_HOLD@@ \-  @@S1_DRC@@ final layout `signoff_1.rst`_
 ========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 Runs marked "none" used intermediate RTL that was not committed. Place-5 ran the
@@ -30,6 +35,9 @@ stopped at filler placement before writing its database.
 .. _place_timing.rst: place_timing.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst
+.. _signoff_trial.rst: signoff_trial.rst
+.. _route_2.rst: route_2.rst
+.. _signoff_1.rst: signoff_1.rst
 
 The project's own checks of utilization, Vt mix, gating share, port register
 skew, clock slew and idle and partial power on the placed and clock-tree

@@ -12,7 +12,7 @@ BENCH_TOP = "eauze_das_tb"
 BENCH_INSTANCE = "dut"
 CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7_75t_\w+$")
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) \(", re.M)
-PORT = re.compile(r"^\s*(input|output)\s+(\\\S+ |\w+)\s*;", re.M)
+PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+ |\w+)\s*;", re.M)
 SAIF_STATES = ("T0", "T1", "TZ", "TX", "TB", "TC")
 
 # Taps and fillers have no signal pins and no logic model, so they are left out.
@@ -130,14 +130,18 @@ def traced_netlist(netlist_text):
 
 
 def wrapper(netlist_text):
-    """The design's own bus ports around the netlist, whose ports are single bits."""
+    """The design's own bus ports around the netlist, whose ports are buses or single bits."""
     scalars = []
     buses = {}
-    for direction, name in PORT.findall(netlist_text):
+    vectors = set()
+    for direction, msb, lsb, name in PORT.findall(netlist_text):
         name = name.strip()
         match = re.match(r"^\\(\w+)\[(\d+)\]$", name)
         if match:
             buses.setdefault(match.group(1), (direction, []))[1].append(int(match.group(2)))
+        elif msb:
+            buses[name] = (direction, list(range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1)))
+            vectors.add(name)
         else:
             scalars.append((direction, name))
     ports = [(direction, name, "") for direction, name in scalars]
@@ -155,7 +159,9 @@ def wrapper(netlist_text):
             inner = f"{name}_copy"
             lines.append(f"  logic {width}{inner};")
             lines.append(f"  always @({name}) {inner} <= {name};")
-        if width:
+        if name in vectors:
+            connections.append(f"    .{name}({inner})")
+        elif width:
             for bit in sorted(buses[name][1]):
                 connections.append(f"    .\\{name}[{bit}] ({inner}[{bit}])")
         else:
