@@ -126,3 +126,18 @@ blockages, removed afterwards), and a pass over the clk_core port registers
 more than 35 ps from the mean at SS on extracted wires, which moves a late
 leaf's buffer up past the buffer above it or, failing that, a register to a
 leaf nearer the mean.
+
+Run eco-1 is that stage (``make eco NUM_CORES=8``, commit 187686e)::
+
+  eco: before, setup 14.4 ps at ss, hold -19.9 ps at ff, 1 slew or capacitance violations, 35 port registers over 35 ps from the mean
+  eco: 128 M2 blockages at clock gate pins
+  eco: 7 leaves of late port registers moved up the tree, 0 port registers moved
+  eco: 72 cells added or resized, touching 144 nets; 55209 nets routed again
+  eco detailed route: 2701 s
+  eco: after, setup 0.3 ps at ss, hold -8.7 ps at ff, 0 slew or capacitance violations, 0 routing violations, 0 antenna violations
+
+All seven moved leaves hung on ``clk_core_regs`` or a net just below it. The
+final database has 54,399 logic cells, 8 SRAMs and 313,996 physical cells
+(taps and fillers), 57.39% of the core. Sign-off's judgement of it is
+`signoff_1.rst`_: the slew miss and the V1.M1.EN.1 markers are gone, and hold
+at the SRAM inputs (-8.74 ps) and the skew of two other port registers remain.

@@ -19,11 +19,19 @@ place-5   8b58e44  placement, scan   +7.5     0.0       -14.2    \-       \-    
 place-6   8b58e44  placement, scan   +7.5     0.0       -14.2    0        \-    50,228, 6,318 um2   `place_trial.rst`_
 route-1   52438fd  detailed route    +4.2     0.0       +5.0     0        0     59,176 after tree   `route_trial.rst`_
 signoff-0 52b23d2  whole sign-off    +12.7    0.0       -8.4     \-       188   route-1 layout      `signoff_trial.rst`_
-route-2   164996c  detailed route    +14.4    0.0       -19.9    0        0     @@ROUTE2_CELLS@@    `route_2.rst`_
-signoff-2 164996c  whole sign-off    +14.4    0.0       -19.9    \-       12    route-2 layout      `route_2.rst`_
-eco-1     @@ECO_COMMIT@@  ECO, full reroute @@ECO_SETUP@@ @@ECO_TNS@@ @@ECO_HOLD@@ \-  @@ECO_DRC@@ @@ECO_CELLS@@ `route_2.rst`_
-signoff-1 @@ECO_COMMIT@@  whole sign-off    @@S1_SETUP@@ @@S1_TNS@@ @@S1_HOLD@@ \-  @@S1_DRC@@ final layout `signoff_1.rst`_
+route-2   164996c  detailed route    +14.4    0.0       -19.9    0        0     13,035 um2 placed   `route_2.rst`_
+signoff-2 164996c  whole sign-off    +10.3    0.0       -19.9    \-       12    route-2 layout      `route_2.rst`_
+eco-1     187686e  ECO, full reroute +0.3     0.0       -8.7     \-       0     54,399 cells        `route_2.rst`_
+signoff-1 187686e  whole sign-off    +0.27    0.0       -8.74    \-       0     eco-1 layout        `signoff_1.rst`_
 ========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
+
+From route-2 on, slack is on extracted wires: the stage's own extraction for
+route-2 and eco-1, sign-off's for the sign-off runs, whose worst setup is over
+every corner and mode (SS here) and whose hold is at FF. DRC is the router's
+violation count for routing runs, and for sign-off runs the markers in rules
+that stock blocks keep clean, on the 52 of 260 windows that the deck drew.
+Signoff-0 and signoff-2 ran by hand on the layout of the run before them, as
+trials; signoff-1 is the whole run of the final layout.
 
 Runs marked "none" used intermediate RTL that was not committed. Place-5 ran the
 scan flow of commit 8b58e44 before its constraints named only the synchronizers'

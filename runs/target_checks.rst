@@ -1,5 +1,5 @@
-Target checks on the placed and clock-tree databases
-=====================================================
+Target checks on the placed, clock-tree and final databases
+============================================================
 
 The targets of the statement of work that the sign-off command does not measure
 are held by three scripts of our own, each run by make:
@@ -25,19 +25,54 @@ SRAMs' own power is left out of it.
 Results
 -------
 
-====================================== ============ ============== ============== ======
-Figure                                 Limit        Placed         Clock tree     Status
-====================================== ============ ============== ============== ======
-Utilization at the floorplan           53 +/- 0.5%  53.00%         53.00%         met
-Utilization of the database            none         55.3%          58.6%
-SLVT share of standard cells           at most 25%  0.0%           0.3%           met
-Flops behind a clock gate              at least 90% 95.08%         95.08%         met
-Idle over full load                    at most 15%  3.5%           11.7%          met
-One descriptor per 64 cycles over full at most 45%  52.2%          55.9%          missed
-Port register skew from the mean, SS   47.2 ps      (ideal)        62.7 ps        missed
-Clock-pin slew, worst, every corner    320 ps       (ideal)        260.1 ps       met
-Registers reached by a clock, shift    all 5,228    265            265            missed
-====================================== ============ ============== ============== ======
+The first two columns are from the route-1 flow (clock tree of commit 52438fd,
+placement estimates). The last is from the final database of run route-2 after its
+ECO (commit 187686e), as ``make signoff`` runs them (``TARGETS_STAGE=final``,
+``CLOCK_TARGETS_STAGE=final``), on extracted wires where the script extracts.
+
+====================================== ============ ============== ============== ============== ======
+Figure                                 Limit        Placed         Clock tree     Final          Status
+====================================== ============ ============== ============== ============== ======
+Utilization at the floorplan           53 +/- 0.5%  53.00%         53.00%         53.00%         met
+Utilization of the database            none         55.3%          58.6%          57.39%
+SLVT share of standard cells           at most 25%  0.0%           0.3%           0.35%          met
+Flops behind a clock gate              at least 90% 95.08%         95.08%         95.08%         met
+Idle over full load                    at most 15%  3.5%           11.7%          12.1%          met
+One descriptor per 64 cycles over full at most 45%  52.2%          55.9%          56.1%          missed
+Port register skew from the mean, SS   47.2 ps      (ideal)        62.7 ps        58.4 ps        missed
+Clock-pin slew, worst, every corner    320 ps       (ideal)        260.1 ps       138.7 ps       met
+Registers reached by a clock, shift    all 5,228    265            265            5,228          met
+====================================== ============ ============== ============== ============== ======
+
+On the final database (``make design-targets``, ``make clock-targets``,
+``make power-targets``, all with ``NUM_CORES=8``)::
+
+  SLVT share: 0.35 % of 54399 standard cells (limit at most 25 %)  pass
+  gating share: 95.08 % of 5220 flip-flops behind a clock gate (limit at least 90 %), ungated 162 from port clk_cfg, 95 from port clk_core  pass
+  ss clk_core insertion delay: mean 273.4 ps, 238.2 to 335.9 ps over 4915 registers (no limit)
+  tt clk_core insertion delay: mean 205.3 ps, 172.8 to 262.7 ps over 4915 registers (no limit)
+  ff clk_core insertion delay: mean 166.9 ps, 136.2 to 222.7 ps over 4915 registers (no limit)
+  ss result port registers: 1202, skew 63.6 ps, worst 58.4 ps from the clock's mean at u_rst_core_sync.rst (clk_core) (limit 47.2 ps)  FAIL
+  workload standard-cell power  17.388 mW over 7817.5 ns, 55616 of 55616 ports and cell outputs annotated
+  idle     standard-cell power   2.101 mW over 3772.0 ns, 55616 of 55616 ports and cell outputs annotated
+  sparse   standard-cell power   9.752 mW over 4285.0 ns, 55616 of 55616 ports and cell outputs annotated
+  idle / workload: 12.1 % (limit at most 15 %)  pass
+  sparse / workload: 56.1 % (limit at most 45 %)  FAIL
+
+The activity files behind those power figures are
+``build/targets/final/power/workload.saif``, ``idle.saif`` and ``sparse.saif``,
+written by ``make power-activity TARGETS_STAGE=final`` from the bench's
+``workload``, ``idle`` and ``sparse`` runs on the final netlist.
+
+The first run of the clock script on the final database read 199.8 ps of mean
+insertion delay at SS where sign-off read 273.4 ps: extraction annotates one
+corner only. The script now writes the extracted parasitics once and reads them
+for every corner, and then agrees with sign-off's clocks check (58.4 against
+58.8 ps at the worst port register). In shift mode the script lifts the case
+analysis on ``scan_en`` to trace the clock through the gates, and reaches every
+register. The scan shift simulation (``make scan-sim SCAN_SIM_STAGE=final``)
+passed through all 16 chains of the final netlist with the 8 SRAMs unchanged,
+and the four-state reset simulation (``make reset-sim``) passed.
 
 The clock-tree run at SS gave::
 
@@ -95,18 +130,19 @@ stands open with it.
 
 **Clock gates in shift mode.** The kit Liberty's CLK to GCLK arcs of the
 ICGx cells carry ``when`` conditions, and with ``scan_en`` held at 1 by case
-analysis OpenSTA disables the rising arc. In scan shift only the 257 flops that
-no gate drives (265 registers with the SRAMs) see a clock edge, so the chains behind
-the gates are not timed in that mode. This needs an answer in the constraints.
+analysis OpenSTA disables the rising arc. Sign-off times those registers through
+the gates; the project's script now lifts the case on ``scan_en`` to trace the
+tree, and reaches all 5,228 registers in shift mode.
 
-**Port register skew.** At every corner the reset output flop of the core
-synchronizer and ``u_fill.write_valid[1]`` sit 55 to 63 ps from the mean of
-``clk_core``, over the 47.2 ps bound. The clock tree should balance the port
-registers against the mean.
+**Port register skew.** On the final database two registers,
+``u_rst_core_sync.rst`` and the first stage of ``u_sync_settings_needed_seen``,
+sit 51 to 59 ps after the mean of ``clk_core``, over the 47.2 ps bound
+(``runs/signoff_1.rst``).
 
-**Clock-pin slew.** The worst clock pin has 260 ps at FF, within Liberty's 320 ps
-but far over the 60 ps at typical that sign-off applies on ASAP7. A clock-path
-limit in the SDC would make this check hold the tree to it.
+**Clock-pin slew.** Sign-off holds register and SRAM clock pins to 60 ps at TT,
+and read at most 24.7 ps on the final layout. The project's script holds every pin
+of the clock nets, buffer inputs too, to Liberty's limit, and read at most 138.7 ps
+(at a leaf buffer that the ECO moved up onto the register trunk).
 
 Seen to fail
 ------------
@@ -132,4 +168,6 @@ Run times with three threads: ``design-targets`` 2 s, ``clock-targets`` about 50
 for each mode, ``power-activity`` about 4 minutes (3 minutes of it the Verilator
 build, each simulation under 10 s) and ``power-targets`` about 30 s.
 
-Not run: the routed database with extracted parasitics, and the final netlist.
+The figures of the first two columns rest on placement parasitics and are
+estimates; power is at the typical corner without the SRAMs' own power, and is
+an estimate throughout.

@@ -61,7 +61,15 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Extraction annotates one corner only; the parasitics are written once and read for each corner.
+  # Without that the final database read 74 ps less insertion delay at SS than sign-off.
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  file mkdir $::env(OUT_DIR)
+  write_spef $::env(OUT_DIR)/$mode.spef
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $::env(OUT_DIR)/$mode.spef
+  }
 } else {
   estimate_parasitics -placement
 }
