@@ -141,3 +141,26 @@ final database has 54,399 logic cells, 8 SRAMs and 313,996 physical cells
 (taps and fillers), 57.39% of the core. Sign-off's judgement of it is
 `signoff_1.rst`_: the slew miss and the V1.M1.EN.1 markers are gone, and hold
 at the SRAM inputs (-8.74 ps) and the skew of two other port registers remain.
+
+Trial of a second ECO round (eco-2)
+-----------------------------------
+
+A second round of the same stage ran by hand on the eco-1 database, with the
+hold margin raised from 10 to 20 ps and everything else as committed in
+187686e (a scratch copy of ``flow/eco.tcl``, not committed; its database stays
+out of the final views)::
+
+  eco: before, setup 0.3 ps at ss, hold -10.1 ps at ff, 0 slew or capacitance violations, 14 port registers over 35 ps from the mean
+  eco: 3 leaves of late port registers moved up the tree, 0 port registers moved
+  eco: 3146 cells added or resized, touching 6276 nets; 52215 nets routed again
+  eco: after, setup -16.2 ps at ss, hold 3.5 ps at ff, 0 slew or capacitance violations, 0 routing violations, 0 antenna violations
+
+The wider margin mended hold, but it applies to every endpoint and added 3,146
+cells, and setup at SS fell to -16.2 ps, worst at the output ``desc_ready``.
+It was not taken into the flow. What it decided: the SRAM-input hold misses
+need a fix aimed at those nine paths (the bank clocks of ``u_win_hist`` nearer
+their gated write-data branch, or hold buffers placed on those pins alone),
+not a margin for the whole design; and the port register pass keeps finding new
+late leaves on the register trunk (three more here), so the register trunk's
+balance belongs in the clock tree stage on routed-like wire estimates rather
+than in the ECO. Sign-off did not judge this trial.

@@ -113,6 +113,9 @@ Open (each in `signoff/pending`):
   `u_sync_settings_needed_seen`, 51 to 59 ps after the mean.
 - The throughput goal and the partial-load power target, from the lane count.
 - Setup at SS passes by only +0.27 ps.
+- A second ECO round with a 20 ps hold margin (trial eco-2) mended hold but added
+  3,146 cells and broke setup at SS (-16.2 ps), so it stayed out of the flow;
+  the SRAM-input hold needs a fix aimed at those paths.
 - The ECO's M2 guards at the clock gate pins are not in the routing stage, whose
   own layout had 12 V1.M1.EN.1 markers (run signoff-2); the final layout is the
   ECO's, which routes every net again.
