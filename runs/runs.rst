@@ -23,7 +23,7 @@ route-2   164996c  detailed route    +14.4    0.0       -19.9    0        0     
 signoff-2 164996c  whole sign-off    +10.3    0.0       -19.9    \-       12    route-2 layout      `route_2.rst`_
 eco-1     187686e  ECO, full reroute +0.3     0.0       -8.7     \-       0     54,399 cells        `route_2.rst`_
 signoff-1 187686e  whole sign-off    +0.27    0.0       -8.74    \-       0     eco-1 layout        `signoff_1.rst`_
-eco-2     none     ECO trial, by hand -16.2   -17.1     +3.5     \-       0     +3,146 cells        `route_2.rst`_
+eco-2     none     ECO trial         -16.2    -17.1     +3.5     \-       0     +3,146 cells        `route_2.rst`_
 ========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
