@@ -20,8 +20,10 @@ module das_fuse #(
   input  logic [1:0][4:0]               context_shift,
   input  logic [1:0][15:0]              context_tag,
 
+  input  logic                          cur_row_active,
   input  logic                          cur_active,
   input  logic [LANES-1:0][19:0]        cur_sample,
+  input  logic                          hist_row_active,
   input  logic                          hist_active,
   input  logic [LANES-1:0][19:0]        hist_sample,
 
@@ -62,24 +64,41 @@ module das_fuse #(
 
   // weight select
   // Each lane multiplies by its own copy of the weights, kept apart in synthesis,
-  // because one register would drive the multipliers of every lane.
-  logic                                 weight_clk;
+  // because one register would drive the multipliers of every lane. A map's copy
+  // loads only for a slot that the map samples: its flag is still in the row stage of
+  // that map's interpolation when the weights load, one edge ahead of the product.
+  // The weights of a held slot are never used, since its product is not loaded and
+  // the accumulator adds only flagged products.
+  logic                                 weight_cur_clk;
+  logic                                 weight_hist_clk;
   logic [63:0]                          weights;
   (* keep *) logic [LANES-1:0][7:0]    weight_cur;
   (* keep *) logic [LANES-1:0][7:0]    weight_hist;
 
   assign weights = tag_context[8] ? context_weights[1] : context_weights[0];
 
-  das_clock_gate u_cg_weight (
+  das_clock_gate u_cg_weight_cur (
     .clk         (clk),
-    .enable      (tag_valid[8] | rst),
+    .enable      (cur_row_active | rst),
     .test_enable (scan_en),
-    .gated_clk   (weight_clk)
+    .gated_clk   (weight_cur_clk)
   );
 
-  always_ff @(posedge weight_clk) begin
+  always_ff @(posedge weight_cur_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       weight_cur[lane] <= weights[8 * tag_slot[8][1:0] +: 8];
+    end
+  end
+
+  das_clock_gate u_cg_weight_hist (
+    .clk         (clk),
+    .enable      (hist_row_active | rst),
+    .test_enable (scan_en),
+    .gated_clk   (weight_hist_clk)
+  );
+
+  always_ff @(posedge weight_hist_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       weight_hist[lane] <= weights[8 * tag_slot[8][1:0] + 32 +: 8];
     end
   end

@@ -21,6 +21,7 @@ module das_interp #(
   input  logic [LANES-1:0][6:0]         weight_x_odd,
   input  logic [6:0]                    weight_y_odd,
 
+  output logic                          row_active,
   output logic                          active,
   output logic [LANES-1:0][19:0]        sample
 );
@@ -28,7 +29,6 @@ module das_interp #(
   logic                                 tag_clk;
   logic                                 row_clk;
   logic                                 column_clk;
-  logic                                 row_active;
   logic [LANES-1:0][14:0]               row_even;
   logic [LANES-1:0][14:0]               row_difference;
 

@@ -444,8 +444,10 @@ module eauze_das
   );
 
   // interpolation
+  logic                          cur_row_active;
   logic                          cur_sample_active;
   logic [LANES-1:0][19:0]        cur_sample;
+  logic                          hist_row_active;
   logic                          hist_sample_active;
   logic [LANES-1:0][19:0]        hist_sample;
 
@@ -464,6 +466,7 @@ module eauze_das
     .weight_x_even (cur_weight_x_even),
     .weight_x_odd  (cur_weight_x_odd),
     .weight_y_odd  (cur_weight_y_odd),
+    .row_active    (cur_row_active),
     .active        (cur_sample_active),
     .sample        (cur_sample)
   );
@@ -483,6 +486,7 @@ module eauze_das
     .weight_x_even (hist_weight_x_even),
     .weight_x_odd  (hist_weight_x_odd),
     .weight_y_odd  (hist_weight_y_odd),
+    .row_active    (hist_row_active),
     .active        (hist_sample_active),
     .sample        (hist_sample)
   );
@@ -501,8 +505,10 @@ module eauze_das
     .context_weights (context_weights),
     .context_shift   (context_shift),
     .context_tag     (context_tag),
+    .cur_row_active  (cur_row_active),
     .cur_active      (cur_sample_active),
     .cur_sample      (cur_sample),
+    .hist_row_active (hist_row_active),
     .hist_active     (hist_sample_active),
     .hist_sample     (hist_sample),
     .res_ready       (res_ready),

@@ -140,9 +140,8 @@ fails = "bench"
 # P1: the operand stages of both pipelines are clocked whenever a head is active, so held
 # slots still load their operands. Results do not change, so only the operand-hold checks
 # catch it. They read registers inside the design, which the bench check forbids, so this
-# build compiles them in. The fuse weight registers load on every valid slot in the frozen
-# RTL as well (u_cg_weight in das_fuse), so that one message is let through and any other
-# failure, or a run with no verdict, fails the command.
+# build compiles them in. Any failure other than the operand-hold messages, or a run with no
+# verdict, fails the command.
 [[fault]]
 name = "p1_operands_not_held"
 patch = "tests/faults/p1_operands_not_held.patch"
@@ -155,6 +154,6 @@ verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-s
 build/operand_hold/Veauze_das_tb +test=edges +seed=5 > build/operand_hold/run.log; \
 cat build/operand_hold/run.log; \
 grep -Eq "^BENCH (PASS|FAIL edges: [0-9]+ errors)$" build/operand_hold/run.log && \
-! grep "BENCH FAIL" build/operand_hold/run.log | grep -Ev "fuse weights|: [0-9]+ errors$"
+! grep "BENCH FAIL" build/operand_hold/run.log | grep -Ev ": [0-9]+ errors$"
 '''
 says = "operands of a held slot changed: row interpolation"
