@@ -143,17 +143,27 @@ route: cts
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl
 	@cat $(OUT_DIR)/reports/route_summary.rpt $(OUT_DIR)/reports/timing_summary.rpt
 
-# ECO on the routed database: one round of repair on extracted wires, or the database unchanged
+# ECO on the routed database: one round of repair on extracted wires, or the database unchanged,
+# then the flavour changes chosen on the new wires and fillers, in a session of their own
 ECO_SCRIPTS = flow/eco.tcl flow/clock_balance.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
+ECO_FLAVOUR_SCRIPTS = flow/eco_flavour.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
 eco: OUT_DIR = $(BUILD)/eco
 eco: INPUT_DB = $(BUILD)/route/$(DESIGN).odb
 eco: route
 	@$(STAGE) --name eco --stamp $(OUT_DIR)/stamp \
 	  --input $(ECO_SCRIPTS) $(INPUT_DB) $(SDC_FILES) $(LIB_DIR)/stamp \
 	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION) \
-	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/eco.log \
+	  --output $(OUT_DIR)/$(DESIGN)_routed.odb --output $(OUT_DIR)/flavour_changes.tcl \
+	  --log $(OUT_DIR)/eco.log \
 	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
+	@$(STAGE) --name eco-flavour --stamp $(OUT_DIR)/flavour.stamp \
+	  --input $(ECO_FLAVOUR_SCRIPTS) $(OUT_DIR)/$(DESIGN)_routed.odb $(OUT_DIR)/flavour_changes.tcl \
+	  $(SDC_FILES) $(LIB_DIR)/stamp $(call settings,$(PHYSICAL_VARIABLES) OPENROAD_VERSION) \
+	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/eco_flavour.log \
+	  -- env $(call environment,$(PHYSICAL_VARIABLES)) INPUT_DB=$(OUT_DIR)/$(DESIGN)_routed.odb \
+	  FLAVOUR_CHANGES=$(OUT_DIR)/flavour_changes.tcl \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco_flavour.tcl
 	@cat $(OUT_DIR)/reports/eco_summary.rpt
 
 # The GDS is streamed by KLayout from the final DEF, with every layout in the kit's gds folder.

@@ -21,6 +21,109 @@ proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# flavour changes
+# The kit's LVT, RVT and SLVT cells of one function and size share their layout, pins and
+# footprint, and differ only in implant, so a cell can change flavour on a routed database without
+# a wire moving. Slower: SLVT to LVT, LVT to RVT; faster the other way.
+proc other_flavour {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set next [dict get {slower {SL L L R R {}} faster {R L L SL SL {}}} $direction $flavour]
+  if {$next eq "" || [llength [get_lib_cells -quiet $stem$next]] == 0} {
+    return ""
+  }
+  return $stem$next
+}
+
+# The cells of a path's data part: its launching register (or nothing, from a port) and every cell
+# that drives a pin of the path after it, with the output pin that the path leaves each by.
+proc data_path_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      break
+    }
+    if {[get_property $pin is_register_clock]} {
+      set cell [get_cells -of_objects $pin]
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      lappend cells [list $cell [lindex $outputs 0]]
+      break
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend cells [list [get_cells -of_objects $pin] $pin]
+    }
+  }
+  return $cells
+}
+
+# Each endpoint below the margin (ps) at either corner is taken in turn. For a hold miss, the cell
+# of its data path with the most setup slack through its output, at least setup_guard, becomes
+# slower; for a setup miss, the one with the most hold slack, at least hold_guard, becomes faster;
+# until the endpoint meets the margin or no cell is left. Returns the changes made, instance and
+# new master, and writes each to the report.
+proc repair_by_flavour {margin setup_guard hold_guard report_name} {
+  set report [open $report_name w]
+  puts $report "flavour changes on the rerouted database: margin $margin ps, setup guard $setup_guard ps, hold guard $hold_guard ps"
+  set changes {}
+  foreach {check min_max direction guard_property guard} \
+    [list hold min slower slack_max $setup_guard setup max faster slack_min $hold_guard] {
+    # endpoints by name: a flavour change leaves earlier path objects stale
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay $min_max -slack_max $margin -group_path_count 1000 \
+                        -endpoint_path_count 1] {
+      lappend endpoints [get_full_name [$path_end pin]]
+    }
+    foreach endpoint $endpoints {
+      set tried {}
+      while 1 {
+        if {[string first / $endpoint] >= 0} {
+          set to [get_pins $endpoint]
+        } else {
+          set to [get_ports $endpoint]
+        }
+        set path_end [lindex [find_timing_paths -to $to -path_delay $min_max -group_path_count 1 \
+                                -endpoint_path_count 1] 0]
+        set slack [expr {[$path_end slack] * 1e12}]
+        if {$slack >= $margin} {
+          puts $report [format "%s %s: %+.1f ps, met" $check $endpoint $slack]
+          break
+        }
+        set best ""
+        foreach entry [data_path_cells $path_end] {
+          lassign $entry cell pin
+          set name [get_full_name $cell]
+          set master [get_property $cell ref_name]
+          set next [other_flavour $master $direction]
+          if {$next eq "" || $name in $tried} {
+            continue
+          }
+          set room [get_property $pin $guard_property]
+          if {$room >= $guard && ($best eq "" || $room > $best_room)} {
+            set best $cell
+            set best_room $room
+            set best_next $next
+          }
+        }
+        if {$best eq ""} {
+          puts $report [format "%s %s: %+.1f ps, no cell left to change" $check $endpoint $slack]
+          break
+        }
+        set name [get_full_name $best]
+        lappend tried $name
+        puts $report [format "%s %s: %+.1f ps, %s from %s to %s" $check $endpoint $slack $name \
+          [get_property $best ref_name] $best_next]
+        replace_cell $best [lindex [get_lib_cells $best_next] 0]
+        # the database's own name, whose brackets are escaped
+        lappend changes [[sta::sta_to_db_inst $best] getName] $best_next
+      }
+    }
+  }
+  close $report
+  return $changes
+}
+
 extract eco_before
 report_slack_summary $report_dir/timing_before.rpt
 report_clock_balance $report_dir/clock_balance_before.rpt
@@ -87,17 +190,20 @@ if {min($setup_ss, $setup_ff, $hold_ss, $hold_ff) >= 0 && $electrical == 0 && [l
   puts $summary "eco: nothing to mend, database unchanged"
   close $summary
   puts "eco: nothing to mend, database unchanged"
-  write_db $out_dir/$design.odb
+  write_db $out_dir/${design}_routed.odb
+  set swap_file [open $out_dir/flavour_changes.tcl w]
+  puts $swap_file "# flavour changes on the rerouted database, written by flow/eco.tcl: none"
+  close $swap_file
   exit
 }
 
 # One round: fillers out, repair on the extracted wires, new and resized cells legalized while the
-# rest stay locked, then a new detailed route of every net along this session's global route, and
-# fillers back. Routing only the touched nets failed twice. With a whole new global route first,
+# rest stay locked, then a new detailed route of every net along this session's global route,
+# flavour changes on the new wires, and fillers back (flow/eco_flavour.tcl). Routing only the touched nets failed twice. With a whole new global route first,
 # the router took every kept wire as lying off its new guide (1,186,570 violations after its first
 # pass); with only an incremental global route around the repair, it stood at 531,324 violations
 # at 30% of its first pass, twelve minutes in (trial on the route-2 database). The margins cover
-# the change from the old wires to the new ones.
+# most of the change from the old wires to the new ones, and the flavour changes the rest.
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -252,22 +358,36 @@ foreach guard $pin_guards {
   odb::dbObstruction_destroy $guard
 }
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-check_placement -verbose
-global_connect
-write_db $out_dir/$design.odb
-
+# Written before extraction, which drops the router's patches from the database. Fillers go in
+# with the flavour changes below, in a session of its own (flow/eco_flavour.tcl).
+write_db $out_dir/${design}_routed.odb
 set violations [drc_violations $report_dir/eco_drc.rpt]
-extract eco_after
+
+# flavour changes on the new wires
+# The new route moves every wire, so the margins of the repair above are not certain to hold: on
+# run closing-1 one scan step went from at least +10 ps to -2.6 ps of hold at SS. On the new
+# wires, each remaining setup or hold miss is mended by changing the flavour of cells on its path
+# (LVT and SLVT and RVT cells share one layout), which leaves every wire in place.
+extract eco_routed
+report_slack_summary $report_dir/timing_routed.rpt
+set swaps [repair_by_flavour 4 50 15 $report_dir/flavour_changes.rpt]
+set swap_file [open $out_dir/flavour_changes.tcl w]
+puts $swap_file "# flavour changes on the rerouted database, written by flow/eco.tcl: instance, new master"
+foreach {name master} $swaps {
+  puts $swap_file [list $name $master]
+}
+close $swap_file
+
 report_slack_summary $report_dir/timing_after.rpt
 report_clock_balance $report_dir/clock_balance_after.rpt
-set line [format "eco: after, setup %.1f ps at ss, hold %.1f ps at ff, %d slew or capacitance violations, %d routing violations, %d antenna violations" \
+set line [format "eco: after, setup %.1f ps at ss, hold %.1f ps at ss and %.1f ps at ff, %d flavour changes, %d slew or capacitance violations, %d routing violations, %d antenna violations" \
   [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}] \
-  [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}] [electrical_violations] $violations \
-  $antenna_violations]
+  [expr {[sta::worst_slack_scene [sta::find_scene ss] min] * 1e12}] \
+  [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}] [expr {[llength $swaps] / 2}] \
+  [electrical_violations] $violations $antenna_violations]
 puts $line
 puts $summary $line
 close $summary
 report_checks -scenes ss -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
   > $report_dir/setup_ss.rpt
-report_checks -scenes ff -path_delay min -group_path_count 20 > $report_dir/hold_ff.rpt
+report_checks -path_delay min -group_path_count 20 > $report_dir/hold.rpt

@@ -5,15 +5,6 @@ source [file join [file dirname [info script]] routed_stage.tcl]
 global_connect
 check_placement
 
-# net names
-# The clock tree stage gave each bank clock branch head's output net the head's own name, and
-# Yosys will not read a Verilog netlist in which a wire and a cell share a name. Such a net takes
-# a suffix here, before the database and the netlists are written.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
