@@ -341,8 +341,10 @@ standard-cell outline, and the eight SRAMs take 5,618 um2, so the core needs
 (eight rows), so that a bank flush with either core edge has its pins on the M4
 tracks, the core is 189.756 x 118.800 um (1.597 to 1). A 4.32 um margin for the
 core ring gives a die of 198.396 x 127.440 um (25,283 um2). The outline is
-frozen with the RTL; ``flow/floorplan.tcl`` computes it from the netlist and
-``scripts/check_floorplan.py`` checks it against these rules.
+frozen with the RTL: ``flow/floorplan.tcl`` holds these figures, and
+``scripts/check_floorplan.py`` holds the placed design to them. The one RTL
+change after the freeze (the fuse weight registers hold in held slots, commit
+31be1fa) gives 50,412 cells and leaves the outline as it is.
 
 * West band: input and head registers against the west edge, sequencer, warp,
   address generator. Register port and crossings in the south-west corner.

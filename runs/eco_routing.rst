@@ -85,3 +85,28 @@ at SS its extraction reads -2.6 ps on one shift path
 the reroute made and no later stage repairs. The ECO stays a full reroute until
 the router can route only the touched nets, and it should check hold at SS
 after its reroute as it does at FF.
+
+Flavour changes after the reroute
+---------------------------------
+
+The full reroute moves every wire, so no margin taken before it is certain to
+hold. From commit e1c5c98 the ECO extracts again after its reroute and mends
+each endpoint still under 4 ps of setup or hold slack by changing the flavour
+of one cell of its path at a time: for hold, the cell with the most setup slack
+through its output (at least 50 ps) becomes slower (SLVT to LVT, LVT to RVT);
+for setup, the cell with the most hold slack (at least 15 ps) becomes faster.
+The kit's flavours of a cell share its layout, pins and size, so no wire moves
+and no new route is needed. The rerouted database is written before that
+extraction, which drops the router's patches from the database, and a second
+session (``flow/eco_flavour.tcl``) makes the changes on it and places fillers,
+so that each implant finds fillers of its own.
+
+On the closing-1 ECO database, in an ad-hoc session with the same procedure,
+the one SS hold miss took one change::
+
+  hold u_fuse.product_cur[95]/SI: -2.6 ps, u_win_hist.bank_write_data[47] from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+  hold u_fuse.product_cur[95]/SI: +14.4 ps, met
+
+after which the worst hold slack there read +4.3 ps at SS and +4.1 ps at FF,
+and the worst setup slack +6.5 ps at SS, unchanged. The result of the stage in
+the closing flow is in ``closing_2.rst``.

@@ -76,3 +76,17 @@ paths from the banks at least 77.6 ps (``u_win_hist.u_bank00``). Sign-off's
 figures at SS, TT and FF are in `closing_1.rst`_.
 
 .. _closing_1.rst: closing_1.rst
+
+The closing-1 column above is wrong at every bank, and the 30 ps between the
+ECO's view of ``u_win_cur.u_bank11`` (``wd_in[47]`` at +29.7 ps) and sign-off's
+(-0.19 ps) has its cause there. The clock tree stage named each bank clock
+branch head's output net after the head itself (``bank_clock_head_1``), and
+with a net and an instance of one name the ECO's ``read_spef`` left that net
+without its parasitics: its report shows 0.6 fF on the head's output, where the
+ECO's own extraction wrote 13.9 fF and 2.2 kOhm, and sign-off shows 14.5 fF and
+42.5 ps for the first delay stage against 14.5 ps. The bank clock therefore
+reached the pin 30 ps later than the ECO saw, and its hold repair did not act.
+Every stage after the clock tree now renames such nets as it reads the database
+(``flow/routed_stage.tcl``). Extracted again with the rename, the closing-1 ECO
+database reads -0.2 ps at that input at FF, as sign-off does (ad-hoc session
+on the closing-1 database, commit e1c5c98's rename).
