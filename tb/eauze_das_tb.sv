@@ -9,8 +9,11 @@ module eauze_das_tb;
   // ports
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
+  // Both reset ports start high and fall at time 0 (main, below): a declared 0 gives the
+  // design no falling edge in a two-state simulation, so its asynchronous resets would not act
+  // before the first clock edge, where in silicon they act on the level.
+  logic rst_core_n = 1'b1;
+  logic rst_cfg_n = 1'b1;
   logic desc_valid = 1'b0;
   logic [367:0] desc_data = '0;
   wire desc_ready;
@@ -2846,6 +2849,10 @@ module eauze_das_tb;
   initial begin : main
     real limit_ns;
     SettingsRecord first;
+
+    // power-up: both resets fall at time 0, before any clock edge
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
