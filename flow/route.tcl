@@ -30,6 +30,11 @@ lassign [balance_port_registers $report_dir/port_registers.rpt 30 25] realigned 
 set banks_changed [match_bank_clocks $report_dir/bank_clocks.rpt 1]
 detailed_placement
 global_route -end_incremental
+# The balancing edits the database directly, and the parasitics estimator keeps each net that an
+# edit touches as invalid. An estimate from global routing leaves that list as it is, and repair
+# then stops with EST-0104 (run closing-2 at commit e1c5c98, after four bank branches changed); an
+# estimate from placement clears it, and the global-route estimate replaces it at once.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 puts "route: $realigned port registers moved or raised, $port_delayed delayed, $banks_changed bank branches changed"
 report_slack_summary $report_dir/timing_global_route_balanced.rpt

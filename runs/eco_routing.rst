@@ -109,4 +109,4 @@ the one SS hold miss took one change::
 
 after which the worst hold slack there read +4.3 ps at SS and +4.1 ps at FF,
 and the worst setup slack +6.5 ps at SS, unchanged. The result of the stage in
-the closing flow is in ``closing_2.rst``.
+the closing flow is in ``closing_3.rst``.

@@ -51,4 +51,4 @@ After
   note workload: operand holding checked, 6528 and 6600 active slots (time 10146.448 ns)
   BENCH PASS
 
-The layout figures of this change come from run closing-2 (see ``runs/closing_2.rst``).
+The layout figures of this change come from run closing-3 (see ``runs/closing_3.rst``).
