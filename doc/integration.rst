@@ -8,15 +8,12 @@ copies are the same GDS and are placed, powered, clocked, reset and tested
 alike. What the ports do is defined in the Eauze-DAS interface, and how the
 block works in the Eauze-DAS specification.
 
-The design is not signed off yet (see `Open items`_). The figures below come
-from the final layout of run eco-1 on commit 187686e and from its whole
-sign-off run, signoff-1. The layout of the closing flow (run closing-1, commit
-c41e933) has the same outline, pins and grid; its clock insertion delays (305.3,
-230.5 and 188.7 ps for clk_core at SS, TT and FF), port skew (33.9 ps at SS),
-IR drop (0.54% VDD, 0.78% VSS) and power at the three loads are given in the
-project's run record of closing-1 and have not yet replaced the tables here. Every table of figures names its run, so that the
-figures can be replaced by those of the closing run. Figures that rest on the
-SRAM's typical-only Liberty are marked as estimates.
+The figures below come from the closing run, closing-3: ``make signoff
+NUM_CORES=8`` from a clean checkout of commit ff11c30, whose sign-off command
+was run again at commit 1e16a19 (which only removes pending rows) on the same
+layout. Its sign-off state and what stays open are in `Open items`_. Every
+table of figures names its run. Figures that rest on the SRAM's typical-only
+Liberty are marked as estimates.
 
 Abstract
 --------
@@ -27,12 +24,12 @@ Outline
 The die includes a 4.32 um margin on every side, which holds the core ring.
 The macro's origin is its lower left corner.
 
-=========== ============ ============ ============ ======
+=========== ============ ============ ============ =========
 Outline     Width        Height       Area         Run
-=========== ============ ============ ============ ======
-Die         198.396 um   127.440 um   25,283.6 um2 eco-1
-Core        189.756 um   118.800 um   22,543.0 um2 eco-1
-=========== ============ ============ ============ ======
+=========== ============ ============ ============ =========
+Die         198.396 um   127.440 um   25,283.6 um2 closing-3
+Core        189.756 um   118.800 um   22,543.0 um2 closing-3
+=========== ============ ============ ============ =========
 
 Pins
 ~~~~
@@ -64,7 +61,7 @@ From north to south the west edge carries the current-map offsets
 pins sit above the current-map banks. The pins of scan chain 15, the
 ``clk_cfg`` chain, sit beside the register port. The other chains alternate
 input and output from chain 0 eastward. The counts and positions were read from
-the LEF and the database of run eco-1. The LEF also has the supply pins ``VDD``
+the LEF and the database of run closing-3. The LEF also has the supply pins ``VDD``
 and ``VSS``, 72 shapes each on M9 (`Power grid`_).
 
 Routing blockage
@@ -80,20 +77,20 @@ must be planned for it. The supply via stacks pass through M2 to M8.
 Layer Use inside the block                           Signal wire  In the LEF
 ===== ============================================== ============ ================
 M1    cell rails, cell pins                          0 um         obstructed
-M2    signals                                        100,323 um   obstructed
-M3    signals                                        95,452 um    obstructed
-M4    signals, SRAM pins and supply stripes, west    41,638 um    obstructed, pins
+M2    signals                                        97,313 um    obstructed
+M3    signals                                        94,247 um    obstructed
+M4    signals, SRAM pins and supply stripes, west    40,827 um    obstructed, pins
       and east pins
-M5    signals, north and south pins                  14,310 um    obstructed, pins
-M6    signals                                        24,159 um    obstructed
-M7    signals                                        147 um       obstructed
+M5    signals, north and south pins                  14,589 um    obstructed, pins
+M6    signals                                        23,112 um    obstructed
+M7    signals                                        168 um       obstructed
 M8    core ring (north and south sides), via pads    0 um         obstructed
 M9    supply straps, core ring (east and west        0 um         obstructed, pins
       sides)
 Pad   not used                                       0 um         free
 ===== ============================================== ============ ================
 
-The wire lengths are sign-off's routing figures of run signoff-1.
+The wire lengths are sign-off's routing figures of run closing-3.
 
 Power grid
 ~~~~~~~~~~
@@ -105,21 +102,21 @@ north and south sides of the core ring, because M8 runs parallel to the rails
 and pdngen drops any stack that would pass through an M8 shape. The straps and
 ring sides on M9 are the supply pins.
 
-======================== =============== ================ ======================= ======
+======================== =============== ================ ======================= =========
 Shape                    Width           Pitch, each net  Position (um)           Run
-======================== =============== ================ ======================= ======
-M9 straps, VSS           0.60 um         2.70 um, 70      left edges x 5.37 to    eco-1
+======================== =============== ================ ======================= =========
+M9 straps, VSS           0.60 um         2.70 um, 70      left edges x 5.37 to    closing-3
                                                           191.67, y 1.30 to
                                                           126.14
-M9 straps, VDD           0.60 um         2.70 um, 70      left edges x 6.72 to    eco-1
+M9 straps, VDD           0.60 um         2.70 um, 70      left edges x 6.72 to    closing-3
                                                           193.02, y 1.30 to
                                                           126.14
-M9 ring, VDD             0.96 um         \-               x 1.30 and 196.136      eco-1
-M9 ring, VSS             0.96 um         \-               x 2.76 and 194.676      eco-1
-M8 ring, VDD             0.96 um         \-               y 1.30 and 125.18       eco-1
-M8 ring, VSS             0.96 um         \-               y 2.76 and 123.72,      eco-1
+M9 ring, VDD             0.96 um         \-               x 1.30 and 196.136      closing-3
+M9 ring, VSS             0.96 um         \-               x 2.76 and 194.676      closing-3
+M8 ring, VDD             0.96 um         \-               y 1.30 and 125.18       closing-3
+M8 ring, VSS             0.96 um         \-               y 2.76 and 123.72,      closing-3
                                                           broken over the banks
-======================== =============== ================ ======================= ======
+======================== =============== ================ ======================= =========
 
 VSS and VDD straps alternate, 1.35 um apart from center to center. The 70
 straps and 2 ring sides of each net make its 72 pin shapes.
@@ -146,16 +143,16 @@ left.
 Figure                          VDD               VSS               Run
 =============================== ================= ================= =========
 Limit, both levels together     3%                3%
-Block's own drop (estimate)     0.61% (4.26 mV)   0.68% (4.74 mV)   signoff-1
-Left for the top                2.39%             2.32%             signoff-1
-Power in the analysis           64.5 mW           64.5 mW           signoff-1
+Block's own drop (estimate)     0.63% (4.41 mV)   0.79% (5.52 mV)   closing-3
+Left for the top                2.37%             2.21%             closing-3
+Power in the analysis           64.6 mW           64.6 mW           closing-3
 =============================== ================= ================= =========
 
 The analysis ran at TT (0.70 V) with sign-off's own workload, and the power
 includes the SRAMs' 48.1 mW, which is the typical-only Liberty plus 3 mW for
-each bank. The worst VDD point is at ``clkbuf_regs_0_clk_core`` (98.28,
-64.53 um) and the worst VSS point at ``clkbuf_0_clk_core_regs_split119``
-(117.94, 102.60 um), both in the middle band near the clock root. Because the
+each bank. The worst VDD point is at ``bank_clock_delay_0`` (81.08, 45.63 um),
+in the middle band, and the worst VSS point at ``bank_clock_head_2`` (117.61,
+4.86 um), beside the clock pins on the south edge. Because the
 block's figure treats each M9 strap as ideal along its whole length, the drop
 along the straps between the top's V9 arrays counts against the top's share.
 
@@ -171,32 +168,35 @@ that lies furthest from the clock's mean arrival, against 5% of the period.
 Shift mode uses the same tree. Its arrivals equal the functional ones and only
 its limit is wider.
 
-=========== ====== ===== ========= =============== ======== ===================== ======
+=========== ====== ===== ========= =============== ======== ===================== =========
 Clock       Corner Mode  Mean      Earliest to     Skew     Port registers, worst Run
                          insertion latest                   from mean (limit)
-=========== ====== ===== ========= =============== ======== ===================== ======
-clk_core    SS     func  273.4 ps  238.2 to 335.9  97.7 ps  58.4 ps (47.2)        eco-1
-clk_core    TT     func  205.3 ps  172.8 to 262.7  89.9 ps  52.9 ps (47.2)        eco-1
-clk_core    FF     func  166.9 ps  136.2 to 222.7  86.5 ps  51.2 ps (47.2)        eco-1
-clk_core    SS     shift 273.4 ps  238.2 to 335.9  97.7 ps  58.4 ps (500)         eco-1
-clk_core    TT     shift 205.3 ps  172.8 to 262.7  89.9 ps  52.9 ps (500)         eco-1
-clk_core    FF     shift 166.9 ps  136.2 to 222.7  86.5 ps  51.2 ps (500)         eco-1
-clk_cfg     SS     func  138.2 ps  131.0 to 148.8  17.8 ps  7.0 ps (200)          eco-1
-clk_cfg     TT     func  103.0 ps  97.9 to 110.6   12.7 ps  5.1 ps (200)          eco-1
-clk_cfg     FF     func  83.5 ps   79.2 to 89.7    10.5 ps  4.3 ps (200)          eco-1
-clk_cfg     SS     shift 138.2 ps  131.0 to 148.8  17.8 ps  7.0 ps (500)          eco-1
-clk_cfg     TT     shift 103.0 ps  97.9 to 110.6   12.7 ps  5.1 ps (500)          eco-1
-clk_cfg     FF     shift 83.5 ps   79.2 to 89.7    10.5 ps  4.3 ps (500)          eco-1
-=========== ====== ===== ========= =============== ======== ===================== ======
+=========== ====== ===== ========= =============== ======== ===================== =========
+clk_core    SS     func  355.6 ps  327.9 to 390.9  63.0 ps  35.2 ps (47.2)        closing-3
+clk_core    TT     func  265.8 ps  248.0 to 293.8  45.8 ps  28.0 ps (47.2)        closing-3
+clk_core    FF     func  216.1 ps  200.8 to 239.7  38.9 ps  23.6 ps (47.2)        closing-3
+clk_core    SS     shift 355.6 ps  327.9 to 390.9  63.0 ps  35.2 ps (500)         closing-3
+clk_core    TT     shift 265.8 ps  248.0 to 293.8  45.8 ps  28.0 ps (500)         closing-3
+clk_core    FF     shift 216.1 ps  200.8 to 239.7  38.9 ps  23.6 ps (500)         closing-3
+clk_cfg     SS     func  138.1 ps  131.6 to 147.0  15.4 ps  6.5 ps (200)          closing-3
+clk_cfg     TT     func  102.9 ps  98.4 to 109.0   10.6 ps  4.6 ps (200)          closing-3
+clk_cfg     FF     func  83.5 ps   79.8 to 88.2    8.4 ps   3.7 ps (200)          closing-3
+clk_cfg     SS     shift 138.1 ps  131.6 to 147.0  15.4 ps  6.5 ps (500)          closing-3
+clk_cfg     TT     shift 102.9 ps  98.4 to 109.0   10.6 ps  4.6 ps (500)          closing-3
+clk_cfg     FF     shift 83.5 ps   79.8 to 88.2    8.4 ps   3.7 ps (500)          closing-3
+=========== ====== ===== ========= =============== ======== ===================== =========
 
 The figures are those of ``make clock-targets CLOCK_TARGETS_STAGE=final`` on
-the final database of run eco-1, over 4,915 ``clk_core`` and 305 ``clk_cfg``
-registers. The worst port register of ``clk_core`` is ``u_rst_core_sync.rst``
-at every corner, and it misses the functional limit (see `Open items`_).
+the final database of run closing-3, over 4,915 ``clk_core`` and 305 ``clk_cfg``
+registers. The worst port register of ``clk_core`` is ``u_fuse.read_select[18]``
+(result port) at every corner; sign-off's own port skew check read the same
+35.2, 28.0 and 23.6 ps. The eight SRAM clock pins are left out of these
+figures; their branches run from the clock root through delay chains matched,
+at FF, to the registers that feed each bank.
 
 Because the block's port budgets count from the mean arrival, the top must
 clock the registers that talk to a copy as if they sat at that mean. At SS, for
-example, the top's ``clk_core`` must reach the block's pin 273.4 ps before
+example, the top's ``clk_core`` must reach the block's pin 355.6 ps before
 those registers. The Liberty views give the tree's earliest and latest arrival
 as the clock pin's minimum and maximum clock tree path. The two clocks are
 asynchronous in functional mode, and every crossing between them is handled
@@ -208,8 +208,9 @@ Port budgets
 The block was closed to these delays outside it, each counted from the mean
 arrival of the port's clock at the block's registers. That reference is
 measured on the layout, and the hand-off SDC writes it out as the clock pin of
-one register near the mean (``u_fill.write_data[5]`` for ``clk_core`` and
-``u_regs.settings[98]`` for ``clk_cfg`` in the functional view). Every minimum
+one register near the mean (``u_interp_cur.sample[47]`` for ``clk_core`` and
+``u_regs.settings[22]`` for ``clk_cfg`` in the functional view of run
+closing-3). Every minimum
 delay is 0, so inputs may change from the mean arrival onward, and the block's
 outputs hold their value at least until then.
 
@@ -307,18 +308,18 @@ lockup latch. The chains were stitched by clock leaf in the clock tree stage.
 A chain inverts once at each flop (the ASAP7 scan flop has only ``QN``), so a
 chain with an odd number of flops returns its ``scan_in`` bits inverted.
 
-============================ ======== ====== ========== ============ ======
+============================ ======== ====== ========== ============ =========
 Chains                       Clock    Flops  Polarity   Shift time   Run
                                       each              at 100 MHz
-============================ ======== ====== ========== ============ ======
-0, 2, 4, 6, 8, 10, 12        clk_core 327    inverted   3.27 us      eco-1
-1, 3, 5, 7, 9, 11, 13, 14    clk_core 328    true       3.28 us      eco-1
-15                           clk_cfg  303    inverted   3.03 us      eco-1
-============================ ======== ====== ========== ============ ======
+============================ ======== ====== ========== ============ =========
+0, 2, 4, 6, 8, 10, 12        clk_core 327    inverted   3.27 us      closing-3
+1, 3, 5, 7, 9, 11, 13, 14    clk_core 328    true       3.28 us      closing-3
+15                           clk_cfg  303    inverted   3.03 us      closing-3
+============================ ======== ====== ========== ============ =========
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those of
 ``make scan-sim SCAN_SIM_STAGE=final``, which shifted every chain of the final
-netlist of run eco-1 and passed with the SRAMs unchanged. A full load takes 328
+netlist of run closing-3 and passed with the SRAMs unchanged. A full load takes 328
 shift cycles. The four reset synchronizer flops are in no chain, because they
 have an asynchronous reset and no scan twin.
 
@@ -340,23 +341,23 @@ Power
 
 The figures are the power of one copy at the typical corner (TT, 0.70 V,
 25 C) with extracted wires, from the bench's three runs on the final netlist
-of run eco-1, as described in the run record Power at idle, partial and full
+of run closing-3 (``make power-targets TARGETS_STAGE=final``), as described in the run record Power at idle, partial and full
 load. Every SRAM figure rests on the SRAM's typical-only Liberty, which charges
 each bank on every clock edge, and is an estimate.
 
-============= ========= ============= ============ ============= =============== ======
+============= ========= ============= ============ ============= =============== =========
 Load          Bench run Standard      Of full load SRAMs         Copy total      Run
                         cells                      (estimate)    (estimate)
-============= ========= ============= ============ ============= =============== ======
-full load     workload  17.39 mW      100%         23.89 mW      41.28 mW        eco-1
-idle          idle      2.10 mW       12.1%        23.85 mW      25.95 mW        eco-1
-partial load  sparse    9.75 mW       56.1%        23.87 mW      33.63 mW        eco-1
-============= ========= ============= ============ ============= =============== ======
+============= ========= ============= ============ ============= =============== =========
+full load     workload  17.54 mW      100%         23.89 mW      41.43 mW        closing-3
+idle          idle      2.54 mW       14.5%        23.85 mW      26.40 mW        closing-3
+partial load  sparse    10.02 mW      57.1%        23.87 mW      33.90 mW        closing-3
+============= ========= ============= ============ ============= =============== =========
 
-Four copies at full load draw about 165 mW at TT (estimate). Full load is one
+Four copies at full load draw about 166 mW at TT (estimate). Full load is one
 query-head every 32 cycles, and partial load one descriptor every 64 cycles.
 For the top's IR-drop analysis sign-off takes each copy at its own run's power,
-64.5 mW in signoff-1, which includes 3 mW for each bank on top of the SRAM
+64.6 mW in closing-3, which includes 3 mW for each bank on top of the SRAM
 Liberty.
 
 Hand-off views
@@ -389,7 +390,7 @@ constraints are the functional SDC less ``set_driving_cell``, which would
 otherwise be counted into every arc of the clock port, and they are kept beside
 it as ``eauze_das_CORNER.model.sdc``. The SPEF comes from one extraction with
 the kit's rules and serves every corner. The views in ``build/flow/views/`` at
-the time of writing are those of run eco-1.
+the time of writing are those of run closing-3.
 
 The kit has no GDS for ``fakeram_256x64``, so the eight banks are empty cells
 in the block's GDS, and the top's stream-out must allow that cell to stay
@@ -406,31 +407,28 @@ flat timing run of the top with the block's netlist and each copy's SPEF
 Open items
 ----------
 
-These stand in the list of open items (``signoff/pending``) or as known
-weaknesses of the final layout. The top's check of its levels cannot pass
-until a sign-off run of the block gives SIGNOFF PASS on the same GDS and RTL.
+Run closing-3's sign-off, run again at commit 1e16a19, is recorded in the
+project's run record of closing-3. These stand in the list of open items
+(``signoff/pending``) or as known weaknesses of the final layout.
 
 ====================================== ===================================== ==================
 Item                                   Figure                                Run
 ====================================== ===================================== ==================
-Hold at FF, func and shift             -8.74 ps on 9 SRAM write-data inputs  signoff-1
-                                       of ``u_win_hist`` (estimate)
-Port register skew, ``clk_core``,      58.8, 52.9 and 51.2 ps at SS, TT and  signoff-1
-func                                   FF, against 47.15 ps, on
-                                       ``u_rst_core_sync.rst`` and the first
-                                       stage of
-                                       ``u_sync_settings_needed_seen``
-Partial-load power                     56.1% of full load, against 45%       eco-1
-                                       (estimate)
-Setup margin at SS                     +0.27 ps                              signoff-1
-DRC coverage                           52 of the 260 windows that the deck   signoff-1
+Partial-load power                     57.1% of full load, against 45%       closing-3
+                                       (standard cells, typical corner)
+Idle power, margin                     14.5% of full load, against 15%       closing-3
+Setup margin at SS                     +5.4 ps, on an input port path        closing-3
+                                       (``desc_data[338]``)
+Hold margin at FF                      +8.9 ps                               closing-3
+DRC coverage                           52 of the 260 windows that the deck   closing-3
                                        draws
 Flat timing of the top                 not run
 Top power grid against the abstract    not built
 ====================================== ===================================== ==================
 
-The hold misses come from the write-data registers' gated clock branch, which
-reaches them 65 ps before the bank clock. The partial-load target cannot be
-met at four lanes, because one descriptor every 64 cycles is half the full
-rate, as derived in the Eauze-DAS specification, section Power at idle and
-partial load.
+The partial-load target cannot be met at four lanes, because one descriptor
+every 64 cycles is half the full rate, as derived in the Eauze-DAS
+specification, section Power at idle and partial load. Flat timing of a top
+can read hold inside a block a few picoseconds worse than the block alone; the
+block keeps 8.9 ps at FF and 14.1 ps at SS and TT, and a top's flat run should
+confirm them.

@@ -312,18 +312,20 @@ lanes the same traffic is a quarter of the full rate, the bound becomes
 target stands missed, at the load the specification states.
 
 The table holds the figures of ``make power-targets TARGETS_STAGE=final`` on
-the final database of run eco-1 (commit 187686e). The bound row is the
-derivation above at the measured idle ratio, and the measured partial load
-sits on it.
+the final database of run closing-3 (commit ff11c30). The bound row is the
+derivation above at the measured idle ratio. The measured partial load lies
+0.2 points under it. The derivation assumes that the idle power is drawn
+unchanged under load, which was not measured, so the bound holds only to about
+that accuracy; it still leaves the ratio 12 points above the target.
 
 =================================== ============= ============ =========== ======= ==========
 Load                                Standard-cell Of full load Limit       Status  SRAM power
                                     power                                          (estimate)
 =================================== ============= ============ =========== ======= ==========
-full load                           17.39 mW      100%                             23.9 mW
-idle                                2.10 mW       12.1%        at most 15% met     23.9 mW
-partial load                        9.75 mW       56.1%        at most 45% missed  23.9 mW
-bound, 0.5 + 0.5 x idle / full      \-            56.0%
+full load                           17.54 mW      100%                             23.9 mW
+idle                                2.54 mW       14.5%        at most 15% met     23.9 mW
+partial load                        10.02 mW      57.1%        at most 45% missed  23.9 mW
+bound, 0.5 + 0.5 x idle / full      \-            57.3%
 =================================== ============= ============ =========== ======= ==========
 
 The SRAMs' estimate hardly changes with the load, because the SRAM model

@@ -1,6 +1,56 @@
 Power at idle, partial and full load
 ====================================
 
+Closing run
+-----------
+
+These are the figures of the closing run, closing-3 (``make signoff
+NUM_CORES=8`` from a clean checkout of commit ff11c30), whose ``make
+power-targets TARGETS_STAGE=final`` step read the final database
+(``build/flow/final/eauze_das.odb``) with the activity files that its ``make
+power-activity`` step wrote from the bench's ``workload``, ``idle`` and
+``sparse`` runs on the final netlist. Typical corner (TT Liberty, 0.70 V,
+25 C), propagated clocks, extracted parasitics. The script printed::
+
+  workload activity build/targets/final/power/workload.saif over 7817.5 ns, 55880 of 55880 ports and cell outputs annotated (100.0 %)
+  workload standard-cell power  17.543 mW: internal 11.044, switching 6.430, leakage 0.068 mW
+  workload standard-cell power by group: sequential 3.947, combinational 9.625, clock 3.971 mW
+  workload SRAM power  23.892 mW (estimate): internal 22.860, switching 0.000, leakage 1.031 mW
+  idle     activity build/targets/final/power/idle.saif over 3772.0 ns, 55880 of 55880 ports and cell outputs annotated (100.0 %)
+  idle     standard-cell power   2.544 mW: internal 1.975, switching 0.484, leakage 0.085 mW
+  idle     standard-cell power by group: sequential 0.689, combinational 0.063, clock 1.792 mW
+  sparse   activity build/targets/final/power/sparse.saif over 4285.0 ns, 55880 of 55880 ports and cell outputs annotated (100.0 %)
+  sparse   standard-cell power  10.023 mW: internal 6.543, switching 3.412, leakage 0.068 mW
+  sparse   standard-cell power by group: sequential 2.329, combinational 4.757, clock 2.937 mW
+  idle / workload: 14.5 % (limit at most 15 %)  pass
+  sparse / workload: 57.1 % (limit at most 45 %)  FAIL
+  FAIL power targets: sparse
+
+================================ ================= ================= =================
+Figure                           Full load         Idle              Partial load
+================================ ================= ================= =================
+Bench run                        ``workload``      ``idle``          ``sparse``
+Activity file                    ``workload.saif`` ``idle.saif``     ``sparse.saif``
+Annotated ports and cell outputs 55,880 (100%)     55,880 (100%)     55,880 (100%)
+Standard-cell power              17.543 mW         2.544 mW          10.023 mW
+Clock                            3.971 mW          1.792 mW          2.937 mW
+Of full load                     100%              14.5%             57.1%
+Limit                                              at most 15%       at most 45%
+SRAM power (estimate)            23.892 mW         23.852 mW         23.874 mW
+================================ ================= ================= =================
+
+Against eco-1 (below), idle rose from 12.1% to 14.5%, nearly all of it clock
+power (1.350 to 1.792 mW): the closing flow's clock tree has the bank clock
+branches with their delay chains from the clock root and output buffers after
+the clock gates, which run whatever the load. The idle target is met with 0.5
+points to spare. The partial load stays bound by the lane count, 0.5 + 0.5 x
+14.5% = 57.3% against 57.1% measured (see Partial load, below). Sign-off's own
+power check on its workload run gave 64.6 mW for the block, SRAMs included
+(estimate).
+
+First measurement, run eco-1
+----------------------------
+
 The figures below are the power of the final database of run eco-1 (commit
 187686e) at the typical corner (TT Liberty, 0.70 V, 25 C) with extracted
 parasitics. The stamp of ``build/flow/final`` gives the ECO database as its
@@ -26,8 +76,8 @@ testbench, ``design.json`` and the clock tree and routing scripts have changed
 since that database. Make would have run the activity and the flow again. The
 script took 78 s on three threads.
 
-Results
--------
+Results of eco-1
+~~~~~~~~~~~~~~~~
 
 The script printed::
 
@@ -119,7 +169,8 @@ Both bad inputs are under ``build/power_dev/bad``:
 Not checked
 -----------
 
-The activity files were not written again, and ``make power-targets`` itself
-was not run. Power was taken at the typical corner only. Glitches are not
+For eco-1 the activity files were not written again, and ``make
+power-targets`` itself was not run; in closing-3 both ran as steps of ``make
+signoff``. Power was taken at the typical corner only. Glitches are not
 counted, because the activity comes from a zero-delay simulation. The eight-lane
 bound of the specification is derived, not measured.

@@ -27,6 +27,11 @@ eco-2     none     ECO trial         -16.2    -17.1     +3.5     \-       0     
 eco-t     none     ECO trial         \-       \-        \-       \-       \-     route-2 database    `eco_routing.rst`_
 cts-3..11 none     clock tree        +0.5     0.0       -45.2    \-       \-    nine trials         `port_skew.rst`_
 closing-1 c41e933  detailed route    +1.4     0.0       -1.7     0        0     54,699 cells        `eco_routing.rst`_
+closing-1 a8eda1a  whole sign-off    +8.2     0.0       -0.19    \-       0     54,750 cells        `closing_1.rst`_
+closing-2 e1c5c98  routing stage     -38.9    -738.8    -0.8     0        \-    50,412 synthesized  `closing_2.rst`_
+closing-3 ff11c30  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `closing_3.rst`_
+closing-3 1e16a19  sign-off again    +5.4     0.0       +8.9     \-       0     closing-3 layout    `closing_3.rst`_
+release-1 1e16a19  sign-off release  +5.4     0.0       +8.9     \-       0     closing-3 layout    `closing_3.rst`_
 ========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -60,8 +65,17 @@ clock tree stage while its bank and port register passes were written, on the
 placement of commit cabd320; none was committed as run, their slack columns give
 the worst of the nine, and their findings are in `port_skew.rst`_,
 `sram_hold.rst`_ and `clock_estimates.rst`_. Closing-1 is ``make signoff
-NUM_CORES=8`` from a clean checkout of c41e933; this row gives its routing
-stage's own extraction.
+NUM_CORES=8`` from a clean checkout of c41e933; its first row gives its routing
+stage's own extraction, its second the sign-off run of its final stage redone at
+a8eda1a. Closing-2 stopped in the routing stage (EST-0104); its row gives the
+global route after the balancing, before repair. Closing-3 is the closing run,
+from a clean checkout of ff11c30, and its second row the sign-off command run
+again in the same checkout at 1e16a19, which only removes four pending rows;
+release-1 is ``signoff run --release`` on that result.
+
+.. _closing_1.rst: closing_1.rst
+.. _closing_2.rst: closing_2.rst
+.. _closing_3.rst: closing_3.rst
 
 .. _sram_hold.rst: sram_hold.rst
 .. _clock_estimates.rst: clock_estimates.rst

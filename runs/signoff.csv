@@ -3,16 +3,16 @@ eauze_das,bench_cycles_per_head,32
 eauze_das,bench_latency_cycles,20
 eauze_das,bench_load_end_ns,10005.9
 eauze_das,bench_load_start_ns,2188.47
-eauze_das,cell_area_um2,7366.94
+eauze_das,cell_area_um2,7354.09
 eauze_das,core_area_um2,22543
 eauze_das,die_area_um2,25283.6
 eauze_das,excepted_endpoints,748
 eauze_das,exceptions,12
-eauze_das,hold_slack_ns,-0.002603
+eauze_das,hold_slack_ns,0.008949
 eauze_das,max_delays_ns,0.943
 eauze_das,period_ns,0.943
-eauze_das,power_mw,64.8156
-eauze_das,setup_slack_ns,0.008204
-eauze_das,synth_cells,50335
-eauze_das,timed_endpoints,22574
-eauze_das,wire_length_um,275369
+eauze_das,power_mw,64.6085
+eauze_das,setup_slack_ns,0.005445
+eauze_das,synth_cells,50404
+eauze_das,timed_endpoints,22576
+eauze_das,wire_length_um,270257
