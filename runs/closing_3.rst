@@ -164,6 +164,11 @@ same checkout, with its own output folder (07:13 to 07:25)::
 Its record check compared the 19 figures of ``runs/signoff.csv`` written just
 before and passed.
 
-A clean run at 1e16a19 (closing-4, an empty ``build/``, eight threads) was
-started at 06:54 to repeat the whole of this from nothing. Its result is not in
-this record.
+Closing-4 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of 1e16a19 with an empty ``build/`` (06:54 to 09:01, beside the two
+runs above). Its placement, clock tree, routing and final databases have the
+same SHA-256 as closing-3's, its ``runs/signoff.csv`` is the same, the
+project's own checks gave the same results (``make power-targets`` failing on
+the partial load at 57.1%), and the sign-off command gave::
+
+  SIGNOFF PASS eauze_das: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record

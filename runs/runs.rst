@@ -32,6 +32,7 @@ closing-2 e1c5c98  routing stage     -38.9    -738.8    -0.8     0        \-    
 closing-3 ff11c30  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `closing_3.rst`_
 closing-3 1e16a19  sign-off again    +5.4     0.0       +8.9     \-       0     closing-3 layout    `closing_3.rst`_
 release-1 1e16a19  sign-off release  +5.4     0.0       +8.9     \-       0     closing-3 layout    `closing_3.rst`_
+closing-4 1e16a19  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `closing_3.rst`_
 ========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -71,7 +72,8 @@ a8eda1a. Closing-2 stopped in the routing stage (EST-0104); its row gives the
 global route after the balancing, before repair. Closing-3 is the closing run,
 from a clean checkout of ff11c30, and its second row the sign-off command run
 again in the same checkout at 1e16a19, which only removes four pending rows;
-release-1 is ``signoff run --release`` on that result.
+release-1 is ``signoff run --release`` on that result. Closing-4 is the whole
+clean run at 1e16a19, with the same databases as closing-3.
 
 .. _closing_1.rst: closing_1.rst
 .. _closing_2.rst: closing_2.rst

@@ -32,8 +32,12 @@ Signed off: every check of the sign-off command, at SS, TT and FF in both
 modes. Not met, and outside the command's checks: the partial-load power target
 (57.1% of full load against 45%, bound by the four lanes; `partial_power` in
 `signoff/pending`), so `make signoff` itself still exits with an error from
-`make power-targets`. A whole clean run at `1e16a19` (closing-4) was started to
-repeat the result from an empty `build/`; its result is not in this README.
+`make power-targets`. The whole clean run at `1e16a19` (closing-4, `make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an empty `build/`, 2 h 7 min)
+repeated it: the same final database (equal SHA-256), the same
+`runs/signoff.csv`, and
+
+    SIGNOFF PASS eauze_das: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
 Figures below come from run closing-3 (`make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit `ff11c30`, its sign-off
@@ -45,7 +49,7 @@ Liberty (paths at the banks, SRAM power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (clean checkout of `ff11c30`: SIGNOFF FAIL on four stale pending rows only) | closing-3 at `1e16a19` | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; `--release` 29 pass (clean checkout of `ff11c30`: SIGNOFF FAIL on four stale pending rows only) | closing-4, closing-3 at `1e16a19` | met |
 | Function, twelve bench runs | all pass | 16 of 16 items; all twelve runs on the synthesized and the final netlist from four starts (gatesim 24 of 24) | closing-3 | met |
 | Equivalence, final netlist to synthesized netlist and RTL | proved | pass (equiv, rtl) | closing-3 | met |
 | Review faults caught (R1 to R6, S1 to S5, P1) | every one | 12 of 12 | closing-3 | met |
@@ -114,8 +118,6 @@ Closed:
 Open:
 - The partial-load power target (57.1% against 45%), bound by the lane count
   (`partial_power` in `signoff/pending`).
-- The clean run at `1e16a19` itself (closing-4): the PASS above comes from the
-  closing-3 checkout, whose stages the new commit did not change.
 
 ## Known weaknesses
 
