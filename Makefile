@@ -24,7 +24,7 @@ SDC_SHIFT := flow/eauze_das_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) /opt/signoff/sdc.tcl
 
 .PHONY: all lib synth synth-lanes8 floorplan place cts route eco final views signoff scan-sim reset-sim cdc-sim operand-hold \
-  test ci clean
+  test ci clean eco1-source eco1-synth eco1-cone eco1 eco1-final eco1-views eco1-signoff
 
 all: place
 
@@ -175,16 +175,15 @@ KIT_GDS := $(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds))
 GDS_ALLOW_EMPTY := fakeram_256x64
 GDS_VARIABLES := KLAYOUT_PYTHON KLAYOUT_VERSION KLAYOUT_TECHNOLOGY KIT_GDS GDS_ALLOW_EMPTY
 
-final: OUT_DIR = $(BUILD)/final
-final: INPUT_DB = $(BUILD)/eco/$(DESIGN).odb
-final: eco
-	@$(STAGE) --name final --stamp $(OUT_DIR)/stamp \
+# database, DEF, netlists and parasitics of a routed level, then its GDS
+define final_recipe
+	@$(STAGE) --name $(1)final --stamp $(OUT_DIR)/stamp \
 	  --input $(FINAL_SCRIPTS) $(INPUT_DB) $(SDC_FILES) $(LIB_DIR)/stamp \
 	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION) \
 	  $(addprefix --output $(OUT_DIR)/$(DESIGN),.odb .def .v _physical.v .spef) --log $(OUT_DIR)/final.log \
 	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/final.tcl
-	@$(STAGE) --name gds --stamp $(OUT_DIR)/gds.stamp \
+	@$(STAGE) --name $(1)gds --stamp $(OUT_DIR)/gds.stamp \
 	  --input scripts/stream_gds.py $(OUT_DIR)/$(DESIGN).def $(KLAYOUT_TECHNOLOGY) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(KIT_GDS) \
 	  $(call settings,$(GDS_VARIABLES)) \
 	  --output $(OUT_DIR)/$(DESIGN).gds --log $(OUT_DIR)/gds.log \
@@ -193,43 +192,125 @@ final: eco
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --gds $(KIT_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --output $(OUT_DIR)/$(DESIGN).gds
 	@tail -1 $(OUT_DIR)/gds.log
+endef
+
+final: OUT_DIR = $(BUILD)/final
+final: INPUT_DB = $(BUILD)/eco/$(DESIGN).odb
+final: eco
+	$(call final_recipe,)
 
 # hand-off views from the final database: LEF, each mode's SDC as resolved on the layout, and a
 # Liberty model for each corner, each written in a session of its own
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-FINAL_DB := $(BUILD)/final/$(DESIGN).odb
-FINAL_SPEF := $(BUILD)/final/$(DESIGN).spef
+FINAL_DIR := $(BUILD)/final
+FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
+FINAL_SPEF = $(FINAL_DIR)/$(DESIGN).spef
 view_environment = env $(call environment,DESIGN PLATFORM_DIR SLOW_LIBS FAST_LIBS) INPUT_DB=$(FINAL_DB) \
   SPEF=$(FINAL_SPEF) OUT_DIR=$(VIEWS_DIR)
 corner_libs = $(call build_liberty,$(shell echo $(1) | tr a-z A-Z),$(FLAVOURS)) $(MACRO_LIBS)
 
-views: final
-	@$(STAGE) --name views-lef --stamp $(VIEWS_DIR)/lef.stamp \
+define views_recipe
+	@$(STAGE) --name $(1)views-lef --stamp $(VIEWS_DIR)/lef.stamp \
 	  --input flow/views.tcl $(FINAL_DB) --setting "OPENROAD_VERSION=$(OPENROAD_VERSION)" \
 	  --output $(VIEWS_DIR)/$(DESIGN).lef --log $(VIEWS_DIR)/lef.log \
 	  -- $(view_environment) VIEW=lef openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl
 	@for mode in func shift; do \
-	  $(STAGE) --name views-sdc-$$mode --stamp $(VIEWS_DIR)/$$mode.stamp \
+	  $(STAGE) --name $(1)views-sdc-$$mode --stamp $(VIEWS_DIR)/$$mode.stamp \
 	  --input flow/views.tcl flow/platform.tcl $(FINAL_DB) $(FINAL_SPEF) $(SDC_FILES) $(LIB_DIR)/stamp \
 	  --setting "OPENROAD_VERSION=$(OPENROAD_VERSION)" \
 	  --output $(VIEWS_DIR)/$(DESIGN)_$$mode.sdc --log $(VIEWS_DIR)/sdc_$$mode.log \
 	  -- $(view_environment) VIEW=sdc MODE=$$mode MODE_SDC=flow/$(DESIGN)_$$mode.sdc \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl || exit 1; \
 	done
-	@$(foreach corner,$(VIEW_CORNERS),$(STAGE) --name views-liberty-$(corner) \
+	@$(foreach corner,$(VIEW_CORNERS),$(STAGE) --name $(1)views-liberty-$(corner) \
 	  --stamp $(VIEWS_DIR)/$(corner).stamp \
 	  --input flow/views.tcl $(FINAL_DB) $(FINAL_SPEF) $(VIEWS_DIR)/$(DESIGN)_func.sdc $(LIB_DIR)/stamp \
 	  --setting "OPENROAD_VERSION=$(OPENROAD_VERSION)" \
 	  --output $(VIEWS_DIR)/$(DESIGN)_$(corner).lib --log $(VIEWS_DIR)/liberty_$(corner).log \
 	  -- $(view_environment) VIEW=liberty CORNER=$(corner) CORNER_LIBS='$(call corner_libs,$(corner))' \
 	  FUNC_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl &&) true
-	@ls $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/*.lib $(BUILD)/final/$(DESIGN).gds \
-	  $(BUILD)/final/$(DESIGN).v $(FINAL_SPEF)
+	@ls $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/*.lib $(FINAL_DIR)/$(DESIGN).gds \
+	  $(FINAL_DIR)/$(DESIGN).v $(FINAL_SPEF)
+endef
+
+views: final
+	$(call views_recipe,)
+
+# ECO1, release 1.1: a patched copy of the sources under build/, its synthesis by the frozen
+# script, the changed registers' new fan-in and the spares on the release 1.0 final database, and
+# the same final stages and views. The 1.0 database must exist: these targets never rebuild it.
+ECO1_DIR := build/eco1
+ECO1_SOURCE := $(ECO1_DIR)/src
+ECO1_FLOW := $(ECO1_DIR)/flow
+ECO1_PATCH := eco/eco1.patch
+ECO1_COPIED := design.json rtl model tb tests/cases scripts/make_cases.py
+ECO1_COPIED_FILES := $(sort $(wildcard design.json rtl/*.sv model/*.py model/*.sv tb/*.sv tests/cases/* scripts/make_cases.py))
+ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
+ECO1_BENCH = $(addprefix $(ECO1_SOURCE)/,$(BENCH_FILES))
+RELEASE_DB := $(BUILD)/final/$(DESIGN).odb
+
+eco1-source:
+	@$(STAGE) --name eco1-source --stamp $(ECO1_DIR)/source.stamp \
+	  --input scripts/eco_source.py $(ECO1_PATCH) $(ECO1_COPIED_FILES) \
+	  --output $(ECO1_DIR)/design.json --log $(ECO1_DIR)/source.log \
+	  -- $(PYTHON) scripts/eco_source.py --patch $(ECO1_PATCH) --copy $(ECO1_COPIED) --out $(ECO1_SOURCE) \
+	  --design $(ECO1_DIR)/design.json
+
+eco1-synth: SYNTH_NETLIST = $(ECO1_DIR)/synth/$(DESIGN).v
+eco1-synth: SYNTH_REPORTS = $(ECO1_DIR)/synth/reports
+eco1-synth: SYNTH_RTL = $(ECO1_RTL)
+eco1-synth: eco1-source lib
+	$(call synth_stage,eco1-synth)
+	@grep -E "cells$$|Chip area" $(SYNTH_REPORTS)/stat.txt | tail -2
+
+# Registers whose next state changed, and one gate for each on the 1.0 final netlist.
+ECO1_CONE := $(ECO1_DIR)/cone
+eco1-cone: eco1-synth
+	@$(STAGE) --name eco1-cone --stamp $(ECO1_CONE)/stamp \
+	  --input scripts/eco_cone.py $(NETLIST) $(ECO1_DIR)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).v $(LIB_DIR)/stamp \
+	  --output $(ECO1_CONE)/patch.tsv --log $(ECO1_CONE)/cone.log \
+	  -- $(PYTHON) scripts/eco_cone.py --liberty $(filter-out $(MACRO_LIBS),$(SLOW_LIBS)) \
+	  --synth-before $(NETLIST) --synth-after $(ECO1_DIR)/synth/$(DESIGN).v --final $(BUILD)/final/$(DESIGN).v \
+	  --hold scan_en=0 --hold test_mode=0 --report $(ECO1_CONE)/cone.rpt --patch $(ECO1_CONE)/patch.tsv
+	@cat $(ECO1_CONE)/cone.rpt
+
+# the layout change, then the flavour changes that it chose and fillers, in a session of their own
+SPARE_SHARE := 0.01
+ECO1_SCRIPTS = flow/eco1.tcl flow/eco.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
+eco1: OUT_DIR = $(ECO1_FLOW)/eco
+eco1: INPUT_DB = $(RELEASE_DB)
+eco1: eco1-cone
+	@$(STAGE) --name eco1 --stamp $(OUT_DIR)/stamp \
+	  --input $(ECO1_SCRIPTS) $(INPUT_DB) $(ECO1_CONE)/patch.tsv $(SDC_FILES) $(LIB_DIR)/stamp \
+	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB SPARE_SHARE OPENROAD_VERSION) \
+	  --output $(OUT_DIR)/$(DESIGN)_routed.odb --output $(OUT_DIR)/flavour_changes.tcl \
+	  --log $(OUT_DIR)/eco1.log \
+	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB SPARE_SHARE) ECO_PATCH=$(ECO1_CONE)/patch.tsv \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco1.tcl
+	@$(STAGE) --name eco1-flavour --stamp $(OUT_DIR)/flavour.stamp \
+	  --input $(ECO_FLAVOUR_SCRIPTS) $(OUT_DIR)/$(DESIGN)_routed.odb $(OUT_DIR)/flavour_changes.tcl \
+	  $(SDC_FILES) $(LIB_DIR)/stamp $(call settings,$(PHYSICAL_VARIABLES) OPENROAD_VERSION) \
+	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/eco_flavour.log \
+	  -- env $(call environment,$(PHYSICAL_VARIABLES)) INPUT_DB=$(OUT_DIR)/$(DESIGN)_routed.odb \
+	  FLAVOUR_CHANGES=$(OUT_DIR)/flavour_changes.tcl \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco_flavour.tcl
+	@cat $(OUT_DIR)/reports/eco1_summary.rpt
+
+eco1-final: OUT_DIR = $(ECO1_FLOW)/final
+eco1-final: INPUT_DB = $(ECO1_FLOW)/eco/$(DESIGN).odb
+eco1-final: eco1
+	$(call final_recipe,eco1-)
+
+eco1-views: VIEWS_DIR = $(ECO1_DIR)/views
+eco1-views: FINAL_DIR = $(ECO1_FLOW)/final
+eco1-views: eco1-final
+	$(call views_recipe,eco1-)
 
 # the whole sign-off: every stage from the netlist to GDS and the hand-off views, the scan shift,
 # reset, crossing and operand-hold simulations, the project's own target scripts on the final
-# database, then the sign-off command. Every part runs even when an earlier one fails, and the target fails if any did.
+# database, then the sign-off command, first for release 1.0 and then for ECO1 on its database.
+# Every part runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 signoff:
@@ -243,11 +324,32 @@ signoff:
 	$(MAKE) clock-targets CLOCK_TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) power-targets TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco1-signoff NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	exit $$status
+
+# ECO1 alone, on the release 1.0 database already built: its layout and views, the simulations
+# that its patch touches, the own target scripts on its final database, then its sign-off.
+# The crossing unit testbench reads no file that the patch changes, so the release's run stands.
+ECO1_CHECKS = CHECK_DIR=$(ECO1_FLOW) CHECK_NAME=eco1/ NUM_CORES=$(NUM_CORES)
+eco1-signoff:
+	@status=0; \
+	$(MAKE) eco1-views NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) reset-sim RTL_FILES="$(ECO1_RTL)" RESET_SIM_DIR=build/reset_sim/eco1 || status=1; \
+	$(MAKE) operand-hold RTL_FILES="$(ECO1_RTL)" BENCH_FILES="$(ECO1_BENCH)" \
+	  OPERAND_HOLD_DIR=build/operand_hold/eco1 || status=1; \
+	$(MAKE) scan-sim SCAN_SIM_STAGE=final $(ECO1_CHECKS) || status=1; \
+	$(MAKE) design-targets TARGETS_STAGE=final $(ECO1_CHECKS) || status=1; \
+	$(MAKE) clock-targets CLOCK_TARGETS_STAGE=final $(ECO1_CHECKS) || status=1; \
+	$(MAKE) power-targets TARGETS_STAGE=final $(ECO1_CHECKS) POWER_DESIGN=$(ECO1_DIR)/design.json \
+	  BENCH_FILES="$(ECO1_BENCH)" POWER_MACRO_MODEL=$(ECO1_SOURCE)/model/fakeram_256x64.sv || status=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # scan shift through every chain, on the placed database or, with SCAN_SIM_STAGE = final, the final one
+CHECK_DIR ?= $(BUILD)
+CHECK_NAME ?=
 SCAN_SIM_STAGE ?= place
-SCAN_SIM_DIR = build/scan_sim/$(SCAN_SIM_STAGE)
+SCAN_SIM_DIR = build/scan_sim/$(CHECK_NAME)$(SCAN_SIM_STAGE)
 # The clock tree stage stitches the chains again leaf by leaf and writes its own list.
 SCAN_CHAINS = $(BUILD)/$(if $(filter floorplan place,$(SCAN_SIM_STAGE)),place,cts)/scan_chains.txt
 VERILATOR_VERSION := $(shell verilator --version 2>/dev/null)
@@ -255,10 +357,10 @@ VERILATOR_VERSION := $(shell verilator --version 2>/dev/null)
 scan-sim: $(SCAN_SIM_STAGE)
 	@$(STAGE) --name scan-sim --stamp $(SCAN_SIM_DIR)/stamp \
 	  --input scripts/scan_shift_sim.py tests/scan/scan_shift_tb.sv model/fakeram_256x64.sv \
-	  $(BUILD)/$(SCAN_SIM_STAGE)/$(DESIGN).odb $(SCAN_CHAINS) $(LIB_DIR)/stamp \
+	  $(CHECK_DIR)/$(SCAN_SIM_STAGE)/$(DESIGN).odb $(SCAN_CHAINS) $(LIB_DIR)/stamp \
 	  $(call settings,OPENROAD_VERSION YOSYS_VERSION VERILATOR_VERSION) \
 	  --output $(SCAN_SIM_DIR)/scan_sim.log --log $(SCAN_SIM_DIR)/scan_sim.log \
-	  -- $(PYTHON) scripts/scan_shift_sim.py --odb $(BUILD)/$(SCAN_SIM_STAGE)/$(DESIGN).odb \
+	  -- $(PYTHON) scripts/scan_shift_sim.py --odb $(CHECK_DIR)/$(SCAN_SIM_STAGE)/$(DESIGN).odb \
 	  --chains $(SCAN_CHAINS) --liberty $(LIB_DIR) --out $(SCAN_SIM_DIR)
 	@cat $(SCAN_SIM_DIR)/scan_sim.log
 
@@ -329,10 +431,14 @@ test:
 
 # continuous integration: model tests, function checks, the four-state reset simulation, the
 # crossing unit testbench, the flow through placement with its own checks, scan shift through
-# every chain, and the early sign-off run on the placed database
+# every chain, and the early sign-off run on the placed database; for ECO1, the patched copy's
+# model tests and its function checks with its fault
 ci:
 	$(PYTHON) -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) eco1-source
+	cd $(ECO1_SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,faults --out build/ci/eco1
 	$(MAKE) reset-sim
 	$(MAKE) cdc-sim
 	$(MAKE) place NUM_CORES=$(NUM_CORES)
@@ -345,14 +451,17 @@ clean:
 # own checks of the targets that sign-off does not measure
 # design-targets and power-targets read the placed database unless TARGETS_STAGE names a later
 # stage, and clock-targets needs a clock tree, so it reads the cts database unless told otherwise.
+# CHECK_DIR and CHECK_NAME point these and scan-sim at another level's databases.
 TARGETS_STAGE ?= place
 CLOCK_TARGETS_STAGE ?= cts
-TARGETS_DIR = build/targets/$(TARGETS_STAGE)
-CLOCK_TARGETS_DIR = build/targets/$(CLOCK_TARGETS_STAGE)/clock
-TARGETS_DB = $(BUILD)/$(TARGETS_STAGE)/$(DESIGN).odb
-CLOCK_TARGETS_DB = $(BUILD)/$(CLOCK_TARGETS_STAGE)/$(DESIGN).odb
+TARGETS_DIR = build/targets/$(CHECK_NAME)$(TARGETS_STAGE)
+CLOCK_TARGETS_DIR = build/targets/$(CHECK_NAME)$(CLOCK_TARGETS_STAGE)/clock
+TARGETS_DB = $(CHECK_DIR)/$(TARGETS_STAGE)/$(DESIGN).odb
+CLOCK_TARGETS_DB = $(CHECK_DIR)/$(CLOCK_TARGETS_STAGE)/$(DESIGN).odb
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 POWER_RUNS := workload idle sparse
+POWER_DESIGN ?= design.json
+POWER_MACRO_MODEL ?= model/fakeram_256x64.sv
 POWER_DIR = $(TARGETS_DIR)/power
 TOOL_MESSAGES := ^\[(INFO|WARNING) |^Annotated |^OpenROAD |^Features |^This program |^Components |^License |^Copyright
 
@@ -377,10 +486,11 @@ clock-targets: $(CLOCK_TARGETS_STAGE)
 # The activity files come from bench runs on the database's netlist (scripts/power_activity.py).
 power-activity: $(TARGETS_STAGE)
 	@$(STAGE) --name power-activity --stamp $(POWER_DIR)/stamp \
-	  --input scripts/power_activity.py design.json $(BENCH_FILES) $(TARGETS_DB) $(LIB_DIR)/stamp \
+	  --input scripts/power_activity.py $(POWER_DESIGN) $(BENCH_FILES) $(TARGETS_DB) $(LIB_DIR)/stamp \
 	  $(call settings,POWER_RUNS OPENROAD_VERSION YOSYS_VERSION VERILATOR_VERSION) \
 	  $(addprefix --output $(POWER_DIR)/,$(addsuffix .saif,$(POWER_RUNS))) --log $(POWER_DIR)/activity.log \
 	  -- $(PYTHON) scripts/power_activity.py --database $(TARGETS_DB) --out $(POWER_DIR) --runs $(POWER_RUNS) \
+	  --design $(POWER_DESIGN) --macro-model $(POWER_MACRO_MODEL) \
 	  --liberty $(call build_liberty,TT,$(FLAVOURS)) --jobs $(NUM_CORES)
 	@cat $(POWER_DIR)/activity.log
 

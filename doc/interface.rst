@@ -186,7 +186,8 @@ A corner outside 0 to 15 in either direction reads as zero.
 A point is *outside the window* when it is out of range or none of its four
 corners is inside: ix < -1, ix > 15, iy < -1 or iy > 15. A point with ix = -1
 or ix = 15 still has one column inside, and that column is sampled. A point
-outside the window contributes zero and is counted by the out-of-window counter.
+outside the window contributes zero. Which such points the out-of-window counter
+counts depends on the release (see below).
 
 Bilinear sample
 ~~~~~~~~~~~~~~~
@@ -300,9 +301,24 @@ registers at its start.
 Out-of-window counter
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core counts every point that is outside the window: four current points
-per head, and four history points per head while history is enabled. Each point
-counts once per head. OOW_COUNT shows a copy of the core's count that is
+The core looks at four current points per head, and at four history points per
+head while history is enabled, and counts each point once per head. Which of
+them it counts depends on the release:
+
+=========== ===================================================================
+Release     Points counted
+=========== ===================================================================
+1.0         every point outside the window
+1.1 (ECO1)  every point outside the window whose weight is not 0: weight p for
+            current point p, weight 4 + p for history point p
+=========== ===================================================================
+
+Software pads the unused points of a head with weight 0 and offsets far outside
+the map. From release 1.1 such points no longer count, so a padded head reads
+as no ego-motion error. Samples and results are the same in both releases,
+because a point with weight 0 contributes zero either way.
+
+OOW_COUNT shows a copy of the core's count that is
 refreshed continuously. A read returns a value that the core's count held no
 more than 24 ``clk_cfg`` cycles before the read was acknowledged.
 

@@ -243,6 +243,14 @@ synchronized into ``clk_cfg``, where it starts a transfer of the held set. After
 a configuration reset the pending-apply flag comes up set, so the reset values
 of the registers are applied like any other set.
 
+Each address generator flags a point for the out-of-window count in the first
+pass (slots 0 to 3) at edge 5. In release 1.0 the flag is set for every point
+outside the window. From release 1.1 (ECO1) it also needs the point's use flag,
+which is already there for the SRAM read: the weight is not 0 and, for a history
+point, history is enabled. Padding points with weight 0 therefore no longer
+count. ECO1 changes only these two flag registers (``u_addrgen_cur.outside``
+and ``u_addrgen_hist.outside``).
+
 The out-of-window count lives on ``clk_core``. A snapshot of it crosses to
 ``clk_cfg`` by the same kind of handshake, over and over, so OOW_COUNT is never
 more than about 14 ``clk_cfg`` cycles old (the interface promises 24).

@@ -275,11 +275,12 @@ def main():
     parser.add_argument("--runs", nargs="+", required=True, help="bench tests, each named in design.json")
     parser.add_argument("--liberty", nargs="+", required=True, help="standard-cell Liberty files for the cell models")
     parser.add_argument("--macro-model", nargs="*", default=["model/fakeram_256x64.sv"])
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design.json that names the bench")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
 
     try:
-        design = json.loads(Path("design.json").read_text())
+        design = json.loads(args.design.read_text())
         bench = design["bench"]
         period_ns = design["clocks"][0]["period_ns"]
         runs = {}
