@@ -24,7 +24,7 @@ SDC_SHIFT := flow/eauze_das_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) /opt/signoff/sdc.tcl
 
 .PHONY: all lib synth synth-lanes8 floorplan place cts route eco final views signoff scan-sim reset-sim cdc-sim operand-hold \
-  test ci clean eco1-source eco1-synth eco1-cone eco1 eco1-final eco1-views eco1-signoff
+  test ci clean eco1-source eco1-synth eco1-cone eco1 eco1-final eco1-picture eco1-views eco1-signoff
 
 all: place
 
@@ -275,19 +275,37 @@ eco1-cone: eco1-synth
 	  --hold scan_en=0 --hold test_mode=0 --report $(ECO1_CONE)/cone.rpt --patch $(ECO1_CONE)/patch.tsv
 	@cat $(ECO1_CONE)/cone.rpt
 
-# the layout change, then the flavour changes that it chose and fillers, in a session of their own
+# The layout change in four sessions: the patch and spares placed; the changed nets routed in a
+# scratch session that holds every other wire; the new wires on the patched database and the
+# flavour changes chosen on them; those changes and fillers.
 SPARE_SHARE := 0.01
-ECO1_SCRIPTS = flow/eco1.tcl flow/eco.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
+ECO1_SCRIPTS = flow/eco1.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
+ECO1_TIMING_SCRIPTS = flow/eco1_timing.tcl flow/eco.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
 eco1: OUT_DIR = $(ECO1_FLOW)/eco
 eco1: INPUT_DB = $(RELEASE_DB)
 eco1: eco1-cone
-	@$(STAGE) --name eco1 --stamp $(OUT_DIR)/stamp \
+	@$(STAGE) --name eco1-place --stamp $(OUT_DIR)/place.stamp \
 	  --input $(ECO1_SCRIPTS) $(INPUT_DB) $(ECO1_CONE)/patch.tsv $(SDC_FILES) $(LIB_DIR)/stamp \
 	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB SPARE_SHARE OPENROAD_VERSION) \
-	  --output $(OUT_DIR)/$(DESIGN)_routed.odb --output $(OUT_DIR)/flavour_changes.tcl \
-	  --log $(OUT_DIR)/eco1.log \
+	  --output $(OUT_DIR)/$(DESIGN)_placed.odb --output $(OUT_DIR)/$(DESIGN)_placed.def \
+	  --output $(OUT_DIR)/changed_nets.txt --log $(OUT_DIR)/eco1_place.log \
 	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB SPARE_SHARE) ECO_PATCH=$(ECO1_CONE)/patch.tsv \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco1.tcl
+	@$(STAGE) --name eco1-route --stamp $(OUT_DIR)/route.stamp \
+	  --input flow/eco1_route.tcl $(OUT_DIR)/$(DESIGN)_placed.def $(OUT_DIR)/changed_nets.txt \
+	  $(call settings,TECH_LEF SC_LEF MACRO_LEF NUM_CORES OPENROAD_VERSION) \
+	  --output $(OUT_DIR)/eco1_routed_scratch.def --output $(OUT_DIR)/dropped_spares.txt --log $(OUT_DIR)/eco1_route.log \
+	  -- env $(call environment,TECH_LEF SC_LEF MACRO_LEF OUT_DIR) PLACED_DEF=$(OUT_DIR)/$(DESIGN)_placed.def \
+	  CHANGED_NETS=$(OUT_DIR)/changed_nets.txt openroad -exit -no_init -threads $(NUM_CORES) flow/eco1_route.tcl
+	@$(STAGE) --name eco1-timing --stamp $(OUT_DIR)/timing.stamp \
+	  --input $(ECO1_TIMING_SCRIPTS) $(OUT_DIR)/$(DESIGN)_placed.odb $(OUT_DIR)/eco1_routed_scratch.def \
+	  $(OUT_DIR)/changed_nets.txt $(OUT_DIR)/dropped_spares.txt $(SDC_FILES) $(LIB_DIR)/stamp \
+	  $(call settings,$(PHYSICAL_VARIABLES) OPENROAD_VERSION) \
+	  --output $(OUT_DIR)/$(DESIGN)_routed.odb --output $(OUT_DIR)/flavour_changes.tcl --log $(OUT_DIR)/eco1_timing.log \
+	  -- env $(call environment,$(PHYSICAL_VARIABLES)) INPUT_DB=$(OUT_DIR)/$(DESIGN)_placed.odb \
+	  ECO1_ROUTED_DEF=$(OUT_DIR)/eco1_routed_scratch.def CHANGED_NETS=$(OUT_DIR)/changed_nets.txt \
+	  DROPPED_SPARES=$(OUT_DIR)/dropped_spares.txt \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco1_timing.tcl
 	@$(STAGE) --name eco1-flavour --stamp $(OUT_DIR)/flavour.stamp \
 	  --input $(ECO_FLAVOUR_SCRIPTS) $(OUT_DIR)/$(DESIGN)_routed.odb $(OUT_DIR)/flavour_changes.tcl \
 	  $(SDC_FILES) $(LIB_DIR)/stamp $(call settings,$(PHYSICAL_VARIABLES) OPENROAD_VERSION) \
@@ -301,6 +319,11 @@ eco1-final: OUT_DIR = $(ECO1_FLOW)/final
 eco1-final: INPUT_DB = $(ECO1_FLOW)/eco/$(DESIGN).odb
 eco1-final: eco1
 	$(call final_recipe,eco1-)
+
+# picture of the ECO's cells and new wires over the layout, for the run record
+eco1-picture: eco1-final
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --gds $(ECO1_FLOW)/final/$(DESIGN).gds \
+	  --markers $(ECO1_FLOW)/eco/eco1_markers.txt --out $(ECO1_DIR)/eco1_change.png
 
 eco1-views: VIEWS_DIR = $(ECO1_DIR)/views
 eco1-views: FINAL_DIR = $(ECO1_FLOW)/final
@@ -334,6 +357,7 @@ ECO1_CHECKS = CHECK_DIR=$(ECO1_FLOW) CHECK_NAME=eco1/ NUM_CORES=$(NUM_CORES)
 eco1-signoff:
 	@status=0; \
 	$(MAKE) eco1-views NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) eco1-picture NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) reset-sim RTL_FILES="$(ECO1_RTL)" RESET_SIM_DIR=build/reset_sim/eco1 || status=1; \
 	$(MAKE) operand-hold RTL_FILES="$(ECO1_RTL)" BENCH_FILES="$(ECO1_BENCH)" \
 	  OPERAND_HOLD_DIR=build/operand_hold/eco1 || status=1; \

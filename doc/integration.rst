@@ -404,6 +404,76 @@ A top timed on the Liberty views leaves out the paths inside each copy. A
 flat timing run of the top with the block's netlist and each copy's SPEF
 (``read_spef -path`` for every instance) is still needed.
 
+Release 1.1 (ECO1)
+------------------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the
+1.0 layout: OOW_COUNT no longer counts points whose weight is 0 (the Eauze-DAS
+interface, Out-of-window counter). Ports, pins, outline, placement of every 1.0
+cell and the clock tree are those of release 1.0, so a top built on the 1.0
+views takes the 1.1 views in their place without other changes. Two gates were
+added in front of the two ``outside`` flops, and 80 spare groups were placed
+for the next change. Only the nets whose pins changed were routed again
+(``runs/eco1.rst``).
+
+``make eco1-views`` builds ECO1 on a release 1.0 database that ``make views``
+has built, and writes its views under ``build/eco1/``:
+
+======================= ============================================== ==================
+View                    File                                           Make target
+======================= ============================================== ==================
+GDS                     ``build/eco1/flow/final/eauze_das.gds``        ``make eco1-final``
+LEF abstract            ``build/eco1/views/eauze_das.lef``             ``make eco1-views``
+Liberty, SS             ``build/eco1/views/eauze_das_ss.lib``          ``make eco1-views``
+Liberty, TT             ``build/eco1/views/eauze_das_tt.lib``          ``make eco1-views``
+Liberty, FF             ``build/eco1/views/eauze_das_ff.lib``          ``make eco1-views``
+Logical netlist         ``build/eco1/flow/final/eauze_das.v``          ``make eco1-final``
+Physical netlist        ``build/eco1/flow/final/eauze_das_physical.v`` ``make eco1-final``
+DEF                     ``build/eco1/flow/final/eauze_das.def``        ``make eco1-final``
+SPEF                    ``build/eco1/flow/final/eauze_das.spef``       ``make eco1-final``
+SDC, functional mode    ``build/eco1/views/eauze_das_func.sdc``        ``make eco1-views``
+SDC, scan shift mode    ``build/eco1/views/eauze_das_shift.sdc``       ``make eco1-views``
+======================= ============================================== ==================
+
+They are written by the same scripts as the 1.0 views, each Liberty model in a
+session with its own corner only.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares take 1% of the standard-cell area, so that the next change can be
+made in the metal layers alone. Each group has one tie-low cell, whose output
+drives every input of the group, and the other cells' outputs are open. The
+flop's clock is tied low as well, so it is not on the clock tree and draws no
+clock power. Every spare is RVT, the flavour with the least leakage, and is
+marked ``dont_touch``. Groups lie on a square lattice over the standard-cell
+rows, each moved to the least crowded M2 spot near its lattice point, because
+a later metal change must reach its pins on M2.
+
+=================== ===== ====================================================
+Cell                Count Use
+=================== ===== ====================================================
+TIELOx1_ASAP7_75t_R 1     ties every input of the group low
+NAND2x1_ASAP7_75t_R 2     two-input gate
+NOR2x1_ASAP7_75t_R  2     two-input gate
+INVx1_ASAP7_75t_R   2     inverter
+BUFx2_ASAP7_75t_R   1     buffer
+SDFHx1_ASAP7_75t_R  1     scan flop, output QN
+=================== ===== ====================================================
+
+==================================================== ====== ============
+Region                                               Groups Run
+==================================================== ====== ============
+West of the banks (x below 55 um)                    29     eco1-dev
+East of the banks (x above 143.5 um)                 28     eco1-dev
+Middle band between the bank rows (y 46 to 81 um)    12     eco1-dev
+Channels between banks, north and south rows         11     eco1-dev
+==================================================== ====== ============
+
+``build/eco1/flow/eco/reports/spare_groups.rpt`` gives each group's tie cell
+position. A group was left out where the 1.0 wires covered its pins on M2,
+because no route to them was left without moving those wires.
+
 Open items
 ----------
 

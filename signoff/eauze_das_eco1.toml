@@ -74,12 +74,22 @@ reason = "count snapshot, stable while the acknowledge is high and loaded on clk
 [frozen]
 start = "build/flow/final/eauze_das.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO1 adds the changed registers' new fan-in and spare cells to release 1.0, and routes only the nets whose pins change"
+except = ["spare_*_flop"]
+reason = "ECO1 adds the changed registers' new fan-in and spare cells to release 1.0 and routes only the nets whose pins change; the spare flops are new registers with their clock pins tied low, off the clock tree, which the clock_tree item counts as added sinks"
 
-# two patch gates and the spare groups; the patch's two D nets, their new inputs, and a tie net a group
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# two patch gates and at most 81 spare groups of nine cells (1% of the standard-cell area)
+[[goal]]
+figure = "cells_added"
+max = 731
+
+# the two D nets, their two new inputs and the two new nets of the patch, and one tie net a group
+[[goal]]
+figure = "nets_rerouted"
+max = 87
 
 # The patched bench must catch the 1.0 rule, which counts every point outside the window.
 [[fault]]
