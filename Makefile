@@ -275,10 +275,11 @@ eco1-cone: eco1-synth
 	  --hold scan_en=0 --hold test_mode=0 --report $(ECO1_CONE)/cone.rpt --patch $(ECO1_CONE)/patch.tsv
 	@cat $(ECO1_CONE)/cone.rpt
 
-# The layout change in four sessions: the patch and spares placed; the changed nets routed in a
-# scratch session that holds every other wire; the new wires on the patched database and the
-# flavour changes chosen on them; those changes and fillers.
+# The layout change: the patch and spares placed; routing rounds of the changed nets in a scratch
+# session that holds every other wire, each followed by a check of the new wires on the patched
+# database and, once clean, the flavour changes chosen on them; then those changes and fillers.
 SPARE_SHARE := 0.01
+ECO1_ROUNDS := 4
 ECO1_SCRIPTS = flow/eco1.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
 ECO1_TIMING_SCRIPTS = flow/eco1_timing.tcl flow/eco.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
 eco1: OUT_DIR = $(ECO1_FLOW)/eco
@@ -292,20 +293,14 @@ eco1: eco1-cone
 	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB SPARE_SHARE) ECO_PATCH=$(ECO1_CONE)/patch.tsv \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco1.tcl
 	@$(STAGE) --name eco1-route --stamp $(OUT_DIR)/route.stamp \
-	  --input flow/eco1_route.tcl $(OUT_DIR)/$(DESIGN)_placed.def $(OUT_DIR)/changed_nets.txt \
-	  $(call settings,TECH_LEF SC_LEF MACRO_LEF NUM_CORES OPENROAD_VERSION) \
-	  --output $(OUT_DIR)/eco1_routed_scratch.def --output $(OUT_DIR)/dropped_spares.txt --log $(OUT_DIR)/eco1_route.log \
-	  -- env $(call environment,TECH_LEF SC_LEF MACRO_LEF OUT_DIR) PLACED_DEF=$(OUT_DIR)/$(DESIGN)_placed.def \
-	  CHANGED_NETS=$(OUT_DIR)/changed_nets.txt openroad -exit -no_init -threads $(NUM_CORES) flow/eco1_route.tcl
-	@$(STAGE) --name eco1-timing --stamp $(OUT_DIR)/timing.stamp \
-	  --input $(ECO1_TIMING_SCRIPTS) $(OUT_DIR)/$(DESIGN)_placed.odb $(OUT_DIR)/eco1_routed_scratch.def \
-	  $(OUT_DIR)/changed_nets.txt $(OUT_DIR)/dropped_spares.txt $(SDC_FILES) $(LIB_DIR)/stamp \
-	  $(call settings,$(PHYSICAL_VARIABLES) OPENROAD_VERSION) \
-	  --output $(OUT_DIR)/$(DESIGN)_routed.odb --output $(OUT_DIR)/flavour_changes.tcl --log $(OUT_DIR)/eco1_timing.log \
-	  -- env $(call environment,$(PHYSICAL_VARIABLES)) INPUT_DB=$(OUT_DIR)/$(DESIGN)_placed.odb \
-	  ECO1_ROUTED_DEF=$(OUT_DIR)/eco1_routed_scratch.def CHANGED_NETS=$(OUT_DIR)/changed_nets.txt \
-	  DROPPED_SPARES=$(OUT_DIR)/dropped_spares.txt \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco1_timing.tcl
+	  --input flow/eco1_rounds.sh flow/eco1_route.tcl $(ECO1_TIMING_SCRIPTS) $(OUT_DIR)/$(DESIGN)_placed.def \
+	  $(OUT_DIR)/$(DESIGN)_placed.odb $(OUT_DIR)/changed_nets.txt $(SDC_FILES) $(LIB_DIR)/stamp \
+	  $(call settings,$(PHYSICAL_VARIABLES) ECO1_ROUNDS OPENROAD_VERSION) \
+	  --output $(OUT_DIR)/$(DESIGN)_routed.odb --output $(OUT_DIR)/flavour_changes.tcl --log $(OUT_DIR)/eco1_route.log \
+	  -- env $(call environment,$(PHYSICAL_VARIABLES) ECO1_ROUNDS) INPUT_DB=$(OUT_DIR)/$(DESIGN)_placed.odb \
+	  PLACED_DEF=$(OUT_DIR)/$(DESIGN)_placed.def CHANGED_NETS=$(OUT_DIR)/changed_nets.txt \
+	  ECO1_ROUTED_DEF=$(OUT_DIR)/eco1_routed_scratch.def ECO1_ADJUSTMENTS=$(OUT_DIR)/eco1_adjustments.txt \
+	  sh flow/eco1_rounds.sh
 	@$(STAGE) --name eco1-flavour --stamp $(OUT_DIR)/flavour.stamp \
 	  --input $(ECO_FLAVOUR_SCRIPTS) $(OUT_DIR)/$(DESIGN)_routed.odb $(OUT_DIR)/flavour_changes.tcl \
 	  $(SDC_FILES) $(LIB_DIR)/stamp $(call settings,$(PHYSICAL_VARIABLES) OPENROAD_VERSION) \
@@ -320,9 +315,9 @@ eco1-final: INPUT_DB = $(ECO1_FLOW)/eco/$(DESIGN).odb
 eco1-final: eco1
 	$(call final_recipe,eco1-)
 
-# picture of the ECO's cells and new wires over the layout, for the run record
-eco1-picture: eco1-final
-	$(KLAYOUT_PYTHON) scripts/eco_picture.py --gds $(ECO1_FLOW)/final/$(DESIGN).gds \
+# picture of the ECO's cells and new wires over the release 1.0 layout, for the run record
+eco1-picture: eco1
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --gds $(BUILD)/final/$(DESIGN).gds \
 	  --markers $(ECO1_FLOW)/eco/eco1_markers.txt --out $(ECO1_DIR)/eco1_change.png
 
 eco1-views: VIEWS_DIR = $(ECO1_DIR)/views

@@ -89,8 +89,8 @@ dict for {register choice} $choices {
 # stays off the clock tree. RVT, the flavour with the least leakage, because idle power has little
 # margin. The lattice pitch gives about SPARE_SHARE of the standard-cell area.
 set spare_group {
-  tie TIELOx1_ASAP7_75t_R nand2_0 NAND2x1_ASAP7_75t_R nand2_1 NAND2x1_ASAP7_75t_R
-  nor2_0 NOR2x1_ASAP7_75t_R nor2_1 NOR2x1_ASAP7_75t_R inv_0 INVx1_ASAP7_75t_R
+  nand2_0 NAND2x1_ASAP7_75t_R nand2_1 NAND2x1_ASAP7_75t_R nor2_0 NOR2x1_ASAP7_75t_R
+  tie TIELOx1_ASAP7_75t_R nor2_1 NOR2x1_ASAP7_75t_R inv_0 INVx1_ASAP7_75t_R
   inv_1 INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R
 }
 set group_area 0.0
@@ -150,18 +150,25 @@ while {[llength $points] < $groups_wanted} {
   set pitch [expr {int($pitch * 0.98)}]
   set points [lattice_points $core $pitch $macro_boxes $clearance]
 }
-# Every so many points are left out, evenly, down to the number wanted.
-set kept {}
-for {set index 0} {$index < $groups_wanted} {incr index} {
-  lappend kept [lindex $points [expr {$index * [llength $points] / $groups_wanted}]]
-}
-set points $kept
 
-# A spare's inputs are reached from M2, and where the release's M2 wires cover a cell's pins no
-# route to them is left (the routing session's M2 shorts to held nets in runs/eco1.rst). Each
-# group therefore goes to the bin of least M2 wire near its lattice point.
-set bin [expr {int(1.08 * $dbu)}]
-set m2_usage [dict create]
+# Every flop of the kit has M2 in its layout, and each spare's inputs are reached from M2. Under
+# a 1.0 M2 wire a spare flop would short to it, and a gate's pins could not be reached (the
+# routing attempts of runs/eco1.rst). A group is therefore placed in one row, its cells side by
+# side, on free sites that no 1.0 M2 wire crosses, as near its lattice point as it can be.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [tcl::mathfunc::min {*}[lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
+set blocked [dict create]
+proc block_span {row x0 x1} {
+  global blocked
+  dict lappend blocked $row [list $x0 $x1]
+}
+foreach inst $frozen_cells {
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    block_span $y [$box xMin] [$box xMax]
+  }
+}
+set m2_clearance [expr {int(0.05 * $dbu)}]
 set path_itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -176,40 +183,119 @@ foreach net [$block getNets] {
       if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} {
         continue
       }
-      set key [list [expr {([$shape xMin] + [$shape xMax]) / 2 / $bin}] [expr {([$shape yMin] + [$shape yMax]) / 2 / $bin}]]
-      dict incr m2_usage $key [expr {[$shape xMax] - [$shape xMin]}]
+      set first [expr {([$shape yMin] - $row_base) / $row_height}]
+      set last [expr {([$shape yMax] - 1 - $row_base) / $row_height}]
+      for {set index $first} {$index <= $last} {incr index} {
+        block_span [expr {$row_base + $index * $row_height}] [expr {[$shape xMin] - $m2_clearance}] \
+          [expr {[$shape xMax] + $m2_clearance}]
+      }
     }
   }
 }
-set reach [expr {$pitch / 3 / $bin}]
 
+# free stretches of each row, after the blocked spans
+set group_width 0
+dict for {kind master_name} $spare_group {
+  incr group_width [[[ord::get_db] findMaster $master_name] getWidth]
+}
+set stretches {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
+  set spans [lsort -integer -index 0 [expr {[dict exists $blocked $row_y] ? [dict get $blocked $row_y] : {}}]]
+  set free_from $row_x
+  foreach span [concat $spans [list [list $row_end $row_end]]] {
+    lassign $span x0 x1
+    if {$x1 <= $row_x || $x0 > $row_end} {
+      continue
+    }
+    set x0 [expr {min($x0, $row_end)}]
+    set start [expr {$row_x + (($free_from - $row_x + $site_width - 1) / $site_width) * $site_width}]
+    if {$x0 - $start >= $group_width} {
+      lappend stretches [list $row_y $start $x0 [$row getOrient]]
+    }
+    set free_from [expr {max($free_from, $x1)}]
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+say "eco1: [llength $stretches] stretches of free sites clear of M2 can take a group"
+
+# The points go in an order that spreads the wanted number evenly, the others after them in case
+# some find no place.
+set order {}
+for {set index 0} {$index < $groups_wanted} {incr index} {
+  lappend order [expr {$index * [llength $points] / $groups_wanted}]
+}
+set ordered_points {}
+set taken [dict create]
+foreach index [lsort -integer -unique $order] {
+  lappend ordered_points [lindex $points $index]
+  dict set taken $index 1
+}
+for {set index 0} {$index < [llength $points]} {incr index} {
+  if {![dict exists $taken $index]} {
+    lappend ordered_points [lindex $points $index]
+  }
+}
+
+# A point with no such stretch within one pitch is tried again after the others, with no limit.
 set groups 0
 set spare_cells {}
 set tie_nets {}
-foreach point $points {
+set reach $pitch
+set far 0
+set work [join [lmap point $ordered_points {list 1 $point}]]
+while {[llength $work] > 0} {
+  set work [lassign $work pass point]
+  if {$groups == $groups_wanted} {
+    break
+  }
   lassign $point x y
-  set best_usage ""
-  for {set i -$reach} {$i <= $reach} {incr i} {
-    for {set j -$reach} {$j <= $reach} {incr j} {
-      set key [list [expr {$x / $bin + $i}] [expr {$y / $bin + $j}]]
-      lassign $key bin_x bin_y
-      if {![clear_of_banks [expr {$bin_x * $bin + $bin / 2}] [expr {$bin_y * $bin + $bin / 2}] $core $macro_boxes $clearance]} {
-        continue
-      }
-      set usage [expr {[dict exists $m2_usage $key] ? [dict get $m2_usage $key] : 0}]
-      if {$best_usage eq "" || $usage < $best_usage} {
-        set best_usage $usage
-        set best_key $key
-      }
+  set best ""
+  foreach stretch $stretches {
+    lassign $stretch row_y start end orient
+    if {$pass == 1 && abs($row_y + $row_height / 2 - $y) > $reach} {
+      continue
+    }
+    set left [expr {min(max($x - $group_width / 2, $start), $end - $group_width)}]
+    set left [expr {$start + (($left - $start) / $site_width) * $site_width}]
+    set distance [expr {abs($left + $group_width / 2 - $x) + abs($row_y + $row_height / 2 - $y)}]
+    if {($distance <= $reach || $pass == 2) && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $row_y $left $orient]
     }
   }
-  lassign $best_key bin_x bin_y
-  set x [expr {$bin_x * $bin + $bin / 2}]
-  set y [expr {$bin_y * $bin + $bin / 2}]
+  if {$best eq "" && $pass == 1} {
+    lappend work 2 $point
+    continue
+  }
+  if {$best eq ""} {
+    break
+  }
+  if {$pass == 2} {
+    incr far
+  }
+  lassign $best distance row_y left orient
+  block_span $row_y $left [expr {$left + $group_width}]
+  set stretches [lmap stretch $stretches {
+    lassign $stretch stretch_y start end stretch_orient
+    if {$stretch_y != $row_y || $end <= $left || $start >= $left + $group_width} {
+      set stretch
+    } elseif {$left - $start >= $group_width} {
+      list $stretch_y $start $left $stretch_orient
+    } elseif {$end - $left - $group_width >= $group_width} {
+      list $stretch_y [expr {$left + $group_width}] $end $stretch_orient
+    } else {
+      continue
+    }
+  }]
+
   set name spare_$groups
   set tie_net [odb::dbNet_create $block ${name}_low]
+  set cell_x $left
   dict for {kind master_name} $spare_group {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_$kind]
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master ${name}_$kind]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -220,14 +306,18 @@ foreach point $points {
         $iterm connect $tie_net
       }
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $cell_x $row_y
+    $inst setPlacementStatus FIRM
+    incr cell_x [$master getWidth]
     lappend spare_cells $inst
   }
   lappend tie_nets $tie_net
   lappend changed_nets $tie_net
   incr groups
 }
+say "eco1: $groups spare groups from [llength $points] lattice points, $far of them farther than [format %.1f [expr {$reach / double($dbu)}]] um from their point"
+
 say [format "eco1: %d spare groups of %d cells (%.2f um2 each) at a %.1f um pitch, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
   $groups [dict size $spare_group] $group_area [expr {$pitch / double($dbu)}] [expr {$groups * $group_area}] \
   [expr {100.0 * $groups * $group_area / $cell_area}] $cell_area]

@@ -27,6 +27,38 @@ foreach name [split [string trim [read $net_file]] "\n"] {
 }
 close $net_file
 
+# Spare groups taken out and keep-outs from earlier rounds (flow/eco1_timing.tcl's check)
+set dropped {}
+if {[file exists $::env(ECO1_ADJUSTMENTS)]} {
+  set adjust_file [open $::env(ECO1_ADJUSTMENTS)]
+  foreach line [split [string trim [read $adjust_file]] "\n"] {
+    switch [lindex $line 0] {
+      drop {
+        lappend dropped [lindex $line 1]
+      }
+      keepout {
+        lassign $line kind layer x0 y0 x1 y1
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+      }
+      "" {
+      }
+      default {
+        error "eco1: adjustment '$line' not read"
+      }
+    }
+  }
+  close $adjust_file
+}
+foreach group $dropped {
+  foreach inst [$block getInsts] {
+    if {[string match ${group}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy [$block findNet ${group}_low]
+  dict unset changed ${group}_low
+}
+
 # held nets
 set held 0
 set held_shapes 0
@@ -68,55 +100,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -verbose -allow_congestion
 set start [clock seconds]
-# The held wires cannot give way, so a spare whose pins they cover may be left with a short after
-# the router's later passes. Such a spare group is taken out again; any other net with a
-# violation fails the stage.
+# Markers that stay after the router's passes are judged in the next session, on the patched
+# database, together with those that the router does not report against held shapes.
 detailed_route -output_drc $report_dir/eco1_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
-set line "eco1 detailed route: [expr {[clock seconds] - $start}] s"
+set line "eco1 detailed route: [expr {[clock seconds] - $start}] s, [detailed_route_num_drvs] violations left"
 puts $line
 puts $summary $line
-write_db $out_dir/eco1_route_scratch.odb
-
-set dropped [dict create]
-set violations 0
-set on_spares 0
-if {[file exists $report_dir/eco1_drc.rpt]} {
-  set drc_file [open $report_dir/eco1_drc.rpt]
-  foreach drc_line [split [read $drc_file] "\n"] {
-    set drc_line [string trim $drc_line]
-    if {[string match "violation type:*" $drc_line]} {
-      incr violations
-    }
-    if {![string match "srcs:*" $drc_line]} {
-      continue
-    }
-    set spare_net ""
-    set other_changed ""
-    foreach source [lrange $drc_line 1 end] {
-      set name [string map [list "\\" ""] [string range $source 4 end]]
-      if {[regexp {^spare_\d+_low$} $name]} {
-        set spare_net $name
-      } elseif {[dict exists $changed $name]} {
-        set other_changed $name
-      }
-    }
-    if {$spare_net ne ""} {
-      dict set dropped $spare_net 1
-      incr on_spares
-    } elseif {$other_changed ne ""} {
-      error "eco1: routing violation on changed net $other_changed: $drc_line"
-    }
-  }
-  close $drc_file
-}
-set line "eco1: $violations router violations, $on_spares of them on the tie nets of spare groups taken out: [lsort [dict keys $dropped]]"
-puts $line
-puts $summary $line
-set dropped_file [open $out_dir/dropped_spares.txt w]
-foreach name [dict keys $dropped] {
-  puts $dropped_file [string range $name 0 end-4]
-}
-close $dropped_file
 
 # The whole scratch layout as DEF, from which the next session takes only the changed nets' wires.
 write_def $out_dir/eco1_routed_scratch.def

@@ -23,10 +23,18 @@ foreach line [split [read $script] "\n"] {
 }
 close $script
 
-# spare groups that the routing session could not connect
-set dropped_file [open $::env(DROPPED_SPARES)]
-set dropped [split [string trim [read $dropped_file]] "\n"]
-close $dropped_file
+set dbu [$block getDbUnitsPerMicron]
+
+# spare groups taken out in earlier rounds
+set adjustments $::env(ECO1_ADJUSTMENTS)
+set dropped {}
+set adjust_file [open $adjustments]
+foreach line [split [string trim [read $adjust_file]] "\n"] {
+  if {[lindex $line 0] eq "drop"} {
+    lappend dropped [lindex $line 1]
+  }
+}
+close $adjust_file
 foreach group $dropped {
   set tie_net [$block findNet ${group}_low]
   $tie_net setDoNotTouch 0
@@ -38,26 +46,9 @@ foreach group $dropped {
   }
   odb::dbNet_destroy $tie_net
 }
-say "eco1: [llength $dropped] spare groups taken out: $dropped"
-
-# where each spare group lies, by its tie cell, for the integration notes
-set dbu [$block getDbUnitsPerMicron]
-set spares_file [open $report_dir/spare_groups.rpt w]
-puts $spares_file "group x_um y_um cells"
-set groups 0
-set spare_cells 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(spare_\d+)_tie$} [$inst getName] -> group]} {
-    lassign [$inst getLocation] x y
-    set cells {}
-    foreach member [[[$inst findITerm L] getNet] getITerms] {
-      lappend cells [[[$member getInst] getMaster] getName]
-    }
-    puts $spares_file [format "%s %.2f %.2f %s" $group [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join [lsort -unique $cells] ,]]
-    incr groups
-  }
+if {[llength $dropped] > 0} {
+  say "eco1: [llength $dropped] spare groups taken out: $dropped"
 }
-close $spares_file
 
 # the routing session's wires of the changed nets, from its DEF
 # The regular wiring of each such net is encoded again path by path, as a DEF reader does: a layer
@@ -138,6 +129,70 @@ foreach name [split [string trim [read $net_file]] "\n"] {
 }
 close $net_file
 say "eco1: wires of $replayed nets taken from the routing session"
+
+# check of the new wires and cells against the kept ones
+# The router does not report corner spacing to held shapes, nor a held wire over a new cell's M2,
+# because held shapes are fixed. On the patched database every wire is an ordinary route again,
+# so the router's checker sees them. A marker on a spare group takes the group out; one on a
+# patch net puts a keep-out around it for the next routing round. Markers on 1.0 objects alone
+# were there before and are not the ECO's.
+drt::check_drc -output_file $report_dir/eco1_check.rpt
+set patch_names [dict create]
+foreach name [split [string trim [read [set net_file [open $::env(CHANGED_NETS)]]]] "\n"] {
+  if {![regexp {^spare_\d+_low$} $name]} {
+    dict set patch_names $name 1
+  }
+}
+close $net_file
+set new_drops [dict create]
+set keepouts {}
+set markers 0
+set check_file [open $report_dir/eco1_check.rpt]
+set type ""
+foreach line [split [read $check_file] "\n"] {
+  set line [string trim $line]
+  if {[string match "violation type:*" $line]} {
+    set type $line
+    set eco_spare ""
+    set eco_patch 0
+  } elseif {[string match "srcs:*" $line]} {
+    foreach source [lrange $line 1 end] {
+      set name [string map [list "\\" ""] [string range $source [expr {[string first : $source] + 1}] end]]
+      if {[regexp {^(spare_\d+)_} $name -> group]} {
+        set eco_spare $group
+      } elseif {[dict exists $patch_names $name] || [string match eco1_* $name]} {
+        set eco_patch 1
+      }
+    }
+  } elseif {[regexp {^bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    if {$eco_spare ne ""} {
+      dict set new_drops $eco_spare 1
+      incr markers
+    } elseif {$eco_patch} {
+      set margin 0.05
+      lappend keepouts [list keepout $layer \
+        [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+        [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+      incr markers
+      say "eco1: $type on a patch net at $x0 $y0 on $layer"
+    }
+  }
+}
+close $check_file
+say "eco1: $markers markers on ECO1 objects; spare groups to take out: [lsort [dict keys $new_drops]], keep-outs: [llength $keepouts]"
+if {$markers > 0} {
+  set adjust_file [open $adjustments a]
+  foreach group [dict keys $new_drops] {
+    puts $adjust_file [list drop $group]
+  }
+  foreach keepout $keepouts {
+    puts $adjust_file $keepout
+  }
+  close $adjust_file
+  close [open $out_dir/eco1_again w]
+  close $summary
+  exit
+}
 
 set unrouted {}
 foreach net [$block getNets] {
