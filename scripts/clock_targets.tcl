@@ -126,13 +126,48 @@ proc port_registers {block pattern} {
 # clock arrival at every register
 # The arrival of the active edge is taken midway between early and late, as the port budgets count it.
 # Macros are left out of each clock's mean, as the port budgets leave them out.
+# A spare flop has every input tied to a tie cell and no load, so it is counted apart and must
+# reach no clock. Any other register with its clock tied still counts as not clocked.
+proc is_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return 0
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
 sta::worst_slack_cmd max
 set arrivals {}
 set register_count 0
+set tied_registers {}
 foreach pin [sta::all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   set master [[$inst getMaster] getName]
   if {[regexp {^ICG} $master]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    lappend tied_registers [$inst getName]
     continue
   }
   incr register_count
@@ -180,7 +215,7 @@ foreach corner {ss tt ff} {
   # Every register must see its clock's active edge, or it is not timed in this mode.
   set clocked [dict size [dict get $arrivals $corner]]
   verdict [expr {$clocked == $register_count}] "clocked $corner" \
-    "$corner registers reached by a clock edge: $clocked of $register_count (limit all)"
+    "$corner registers reached by a clock edge: $clocked of $register_count (limit all), [llength $tied_registers] spare flops with every input tied apart"
 
   # insertion delay
   set means {}
