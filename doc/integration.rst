@@ -12,7 +12,8 @@ The figures below come from the closing run, closing-3: ``make signoff
 NUM_CORES=8`` from a clean checkout of commit ff11c30, whose sign-off command
 was run again at commit 1e16a19 (which only removes pending rows) on the same
 layout. Its sign-off state and what stays open are in `Open items`_. Every
-table of figures names its run. Figures that rest on the SRAM's typical-only
+table of figures names its run; those of release 1.1 come from run closing-5
+(section Release 1.1). Figures that rest on the SRAM's typical-only
 Liberty are marked as estimates.
 
 Abstract
@@ -409,19 +410,19 @@ Release 1.1 (ECO1)
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on the
 1.0 layout: OOW_COUNT no longer counts points whose weight is 0 (the Eauze-DAS
-interface, Out-of-window counter). Ports, pins, outline, placement of every 1.0
+interface, Out-of-window counter). Ports, pins, outline, the place of every 1.0
 cell and the clock tree are those of release 1.0, so a top built on the 1.0
 views takes the 1.1 views in their place without other changes. Two gates were
-added in front of the two ``outside`` flops, and 80 spare groups were placed
-for the next change. Only the nets whose pins changed were routed again
-(``runs/eco1.rst``).
+added in front of the two ``outside`` flops, and 78 spare groups were placed
+for the next change. Only the nets whose pins changed were routed again, and
+every other wire is the 1.0 wire (``runs/eco1.rst``).
 
 ``make eco1-views`` builds ECO1 on a release 1.0 database that ``make views``
 has built, and writes its views under ``build/eco1/``:
 
-======================= ============================================== ==================
+======================= ============================================== ====================
 View                    File                                           Make target
-======================= ============================================== ==================
+======================= ============================================== ====================
 GDS                     ``build/eco1/flow/final/eauze_das.gds``        ``make eco1-final``
 LEF abstract            ``build/eco1/views/eauze_das.lef``             ``make eco1-views``
 Liberty, SS             ``build/eco1/views/eauze_das_ss.lib``          ``make eco1-views``
@@ -433,7 +434,7 @@ DEF                     ``build/eco1/flow/final/eauze_das.def``        ``make ec
 SPEF                    ``build/eco1/flow/final/eauze_das.spef``       ``make eco1-final``
 SDC, functional mode    ``build/eco1/views/eauze_das_func.sdc``        ``make eco1-views``
 SDC, scan shift mode    ``build/eco1/views/eauze_das_shift.sdc``       ``make eco1-views``
-======================= ============================================== ==================
+======================= ============================================== ====================
 
 They are written by the same scripts as the 1.0 views, each Liberty model in a
 session with its own corner only.
@@ -446,9 +447,7 @@ made in the metal layers alone. Each group has one tie-low cell, whose output
 drives every input of the group, and the other cells' outputs are open. The
 flop's clock is tied low as well, so it is not on the clock tree and draws no
 clock power. Every spare is RVT, the flavour with the least leakage, and is
-marked ``dont_touch``. Groups lie on a square lattice over the standard-cell
-rows, each moved to the least crowded M2 spot near its lattice point, because
-a later metal change must reach its pins on M2.
+marked ``dont_touch``.
 
 =================== ===== ====================================================
 Cell                Count Use
@@ -461,18 +460,28 @@ BUFx2_ASAP7_75t_R   1     buffer
 SDFHx1_ASAP7_75t_R  1     scan flop, output QN
 =================== ===== ====================================================
 
-==================================================== ====== ============
-Region                                               Groups Run
-==================================================== ====== ============
-West of the banks (x below 55 um)                    29     eco1-dev
-East of the banks (x above 143.5 um)                 28     eco1-dev
-Middle band between the bank rows (y 46 to 81 um)    12     eco1-dev
-Channels between banks, north and south rows         11     eco1-dev
-==================================================== ====== ============
+A group's nine cells stand side by side in one row, on free sites that no 1.0
+M2 wire crosses, because the flop has M2 in its layout and every input is
+reached on M2. Such stretches lie where the 1.0 cells are sparse, so the groups
+sit mostly beside the core's edges and the banks, and only one lies in the
+dense band between the two rows of banks. Over the standard-cell area the
+nearest group is 13 um away at the median and at most 42 um (Manhattan, at the
+west edge of that band), so a change in the band must route that far.
 
-``build/eco1/flow/eco/reports/spare_groups.rpt`` gives each group's tie cell
-position. A group was left out where the 1.0 wires covered its pins on M2,
-because no route to them was left without moving those wires.
+=================================================== ====== ==========
+Region                                              Groups Run
+=================================================== ====== ==========
+West of the banks (x below 55 um)                   30     closing-5
+East of the banks (x above 143.5 um)                22     closing-5
+Channels between the banks, north and south rows    25     closing-5
+Band between the two rows of banks (y 46 to 81 um)  1      closing-5
+=================================================== ====== ==========
+
+``build/eco1/flow/eco/eco1_markers.txt`` gives every spare cell's box, from
+which the table above is counted by each group's tie cell. Three of the 81
+groups placed were taken out again, because the router's check on the patched
+database found markers on their tie nets that could not be mended without
+moving 1.0 wires.
 
 Open items
 ----------
@@ -492,6 +501,8 @@ Setup margin at SS                     +5.4 ps, on an input port path        clo
 Hold margin at FF                      +8.9 ps                               closing-3
 DRC coverage                           52 of the 260 windows that the deck   closing-3
                                        draws
+Spare groups in the band between the   1 of 78, the nearest up to 42 um away closing-5
+bank rows (release 1.1)
 Flat timing of the top                 not run
 Top power grid against the abstract    not built
 ====================================== ===================================== ==================

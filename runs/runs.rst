@@ -33,6 +33,12 @@ closing-3 ff11c30  whole sign-off    +5.4     0.0       +8.9     0        0     
 closing-3 1e16a19  sign-off again    +5.4     0.0       +8.9     \-       0     closing-3 layout    `closing_3.rst`_
 release-1 1e16a19  sign-off release  +5.4     0.0       +8.9     \-       0     closing-3 layout    `closing_3.rst`_
 closing-4 1e16a19  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `closing_3.rst`_
+eco1-t1   none     ECO1 route trial  \-       \-        \-       \-       \-    1.0 final database  `eco1.rst`_
+eco1-t2   none     ECO1 route trial  \-       \-        \-       \-       \-    1.0 final database  `eco1.rst`_
+eco1-dev  3c10a71  ECO1 sign-off     +5.4     0.0       +8.9     \-       4     +722 cells          `eco1.rst`_
+closing-5 1e956d6  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `eco1.rst`_
+closing-5 a786530  ECO1 sign-off     +6.4     0.0       +8.9     \-       0     +704 cells          `eco1.rst`_
+release-2 a786530  ECO1 release      +6.4     0.0       +8.9     \-       0     closing-5 ECO1      `eco1.rst`_
 ========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -75,6 +81,18 @@ again in the same checkout at 1e16a19, which only removes four pending rows;
 release-1 is ``signoff run --release`` on that result. Closing-4 is the whole
 clean run at 1e16a19, with the same databases as closing-3.
 
+Eco1-t1 and eco1-t2 are the first two attempts at routing only ECO1's changed
+nets, stopped in the router's first pass (``eco1.rst``). Eco1-dev is the first
+ECO1 layout on the closing-5 1.0 database, whose sign-off failed on spares
+under 1.0 wires. Closing-5 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
+from a clean checkout of 1e956d6 with an empty ``build/``, which rebuilt
+release 1.0 with the final database of closing-3 and closing-4; its second row
+is ``make signoff`` in the same checkout updated to a786530, which found every
+1.0 stage up to date, signed 1.0 off again and built and signed off ECO1.
+Release-2 is ``signoff run signoff/eauze_das_eco1.toml --release`` on that ECO1
+layout.
+
+.. _eco1.rst: eco1.rst
 .. _closing_1.rst: closing_1.rst
 .. _closing_2.rst: closing_2.rst
 .. _closing_3.rst: closing_3.rst

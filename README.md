@@ -13,7 +13,8 @@ signed off at SS (0.63 V, 100 C) with 5% OCV, hold also at FF and TT.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit `1e16a19`; the commits after it add only
+Release 1.0 is the design of commit `1e16a19`; later commits leave its RTL,
+bench, flow scripts and database unchanged and add release 1.1 (below),
 records and documents. The closing run, closing-3 (`make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` from a clean checkout of `ff11c30`, `runs/closing_3.rst`),
 ended in `SIGNOFF FAIL eauze_das (not signed off): 27 passed; failed: slack`,
@@ -44,6 +45,63 @@ SIGNOFF_ARGS=--record` from a clean checkout of commit `ff11c30`, its sign-off
 command run again at `1e16a19` in the same checkout; `runs/closing_3.rst`)
 unless a row names another run. Figures that rest on the SRAM's typical-only
 Liberty (paths at the banks, SRAM power, IR drop) are estimates.
+
+## Release 1.1 (ECO1)
+
+Release 1.1 changes one rule: OOW_COUNT counts a point outside the window only
+when its weight is not 0, so heads that software pads with zero-weight points
+far outside the map no longer read as ego-motion errors (the interface,
+Out-of-window counter). Samples, results, rate, latency, registers, resets and
+port timing are those of release 1.0. It is made as an ECO on the release 1.0
+layout, whose RTL, bench and flow scripts stay as they are, so `make signoff`
+still rebuilds 1.0 with the same final database (SHA-256 `1d04334f...` in
+closing-3, closing-4 and closing-5).
+
+- `eco/eco1.patch` holds the RTL, model, case generator, cases and bench
+  changes; `make eco1-source` applies it to a copy under `build/eco1/src`,
+  which `signoff/eauze_das_eco1.toml` names as its design and bench. The fault
+  `tests/faults/eco1_outside_ignores_weight.patch` puts the 1.0 rule back, and
+  the patched bench catches it.
+- `make eco1-synth` synthesizes the copy with the frozen script, and
+  `scripts/eco_cone.py` finds the registers whose next state changed (the two
+  `outside` flops, as expected) and one AND2 gate for each on the 1.0 final
+  netlist.
+- `flow/eco1.tcl` adds the two gates beside their flops and 81 spare groups
+  (1% of the standard-cell area, RVT) on free sites clear of 1.0 M2 wires,
+  moving no 1.0 cell. `flow/eco1_route.tcl` routes only the changed nets, with
+  every other net held as a special net in a scratch session, and
+  `flow/eco1_timing.tcl` takes the new wires onto the patched database, checks
+  them there with the router's checker and times them at SS and FF
+  (`runs/eco1.rst`).
+
+Run closing-5 (`runs/eco1.rst`) was `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of `1e956d6` with an empty
+`build/`, which rebuilt release 1.0, then `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` in the same checkout updated to `a786530`, which found
+every 1.0 stage up to date and built ECO1 on its database:
+
+    SIGNOFF PASS eauze_das: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS eauze_das_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+and `signoff run signoff/eauze_das_eco1.toml --release` on that result:
+
+    SIGNOFF PASS eauze_das_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+![ECO1 change over the 1.0 layout](runs/eco1_change.png)
+
+Release 1.1 is the design of commit `a786530` with the ECO in `eco/` and
+`flow/eco1*.tcl`. Sign-off's frozen figures: 0 cells moved, 0 removed, 0
+resized, 704 added (the two patch gates and 78 spare groups of nine), and 84
+nets routed again (the six nets of the patch and one tie net a group).
+ECO1's worst setup is +6.4 ps at SS (the 1.0 input port path
+`desc_data[338]`), +96.3 ps at TT and +146.7 ps at FF; its worst hold +14.2 ps
+at SS and TT and +8.9 ps at FF. Port skew, clock-pin slew, IR drop, power,
+idle and partial power are those of 1.0 to the digits given below
+(`runs/eco1.rst`, Timing after the change). As for 1.0, `make signoff` ends
+with an error from `make power-targets` (`partial_power`); in closing-5 it
+also failed in `make clock-targets` on the ECO1 database, which counted the
+spare flops as unclocked registers, and `f7b8957` fixes that script
+(`scripts/clock_targets.tcl` of f7b8957 run by hand on both final databases of closing-5, both modes: 5228 of 5228 registers clocked at SS, TT and FF, 78 spare flops apart in ECO1 and none in 1.0).
 
 ## Targets and results
 
@@ -115,9 +173,15 @@ Closed:
   hold of +8.9 ps at FF, port skew from 58.8 to 35.2 ps, every sign-off check
   of closing-3 passing.
 
+- Release 1.1 (ECO1): the OOW_COUNT rule as a patch in `eco/` with its
+  model, cases, bench and fault; the changed registers found and patched with
+  one gate each on the 1.0 layout, 78 spare groups, only the 84 changed nets
+  routed again, no 1.0 cell moved; its own sign-off configuration, views and
+  record (`runs/eco1.rst`).
+
 Open:
 - The partial-load power target (57.1% against 45%), bound by the lane count
-  (`partial_power` in `signoff/pending`).
+  (`partial_power` in `signoff/pending`), at both releases.
 
 ## Known weaknesses
 
@@ -128,12 +192,23 @@ Open:
   twin, so they stay out of the chains.
 - Sign-off's DRC draws its own windows (52 of 260); no window outside its draw
   was checked.
-- The ECO routes every net again, because routing only the changed nets left
-  the router reading the kept wires as violations (`runs/eco_routing.rst`). It
-  costs a full detailed route (39 minutes on eight threads in closing-3) and
-  moves every wire; in closing-3 it took one scan step's hold to +1.3 ps at FF,
-  which a flavour change on the rerouted wires brought back to +10.3 ps. A miss
-  that no cell of its path can mend by flavour would stay.
+- Release 1.0's own ECO stage (`make eco`) routes every net again (39 minutes
+  on eight threads in closing-3) and moves every wire; in closing-3 it took one
+  scan step's hold to +1.3 ps at FF, which a flavour change on the rerouted
+  wires brought back to +10.3 ps. ECO1 routes only its changed nets, by holding
+  every other net as a special net in a scratch session (`runs/eco1.rst`); the
+  1.0 stage is frozen and keeps its full reroute.
+- The router reports nothing against held shapes (corner spacing, a held wire
+  over a new cell), so ECO1's routing rests on the router's checker run on the
+  patched database afterwards; three spare groups were taken out on its
+  markers.
+- ECO1's spares sit on free stretches that no 1.0 M2 wire crosses. Such
+  stretches lie where the cells are sparse, so only one of the 78 groups is in
+  the dense band between the two rows of banks, and a change there must route
+  up to 42 um to a spare (`doc/integration.rst`, Spare cells).
+- `scripts/eco_cone.py` finds the changed registers and the patch gate by
+  random simulation (4,096 vectors); the proof is sign-off's `equiv`, which
+  compares the ECO1 final netlist with the new synthesis register by register.
 - The routing stage and the ECO edit the database directly; after such edits
   the routing stage must estimate from placement before it estimates from the
   global route, or repair stops (EST-0104, run closing-2). The ECO's port
@@ -181,12 +256,14 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, `signoff run signoff/eauze_das.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset simulation, the
-crossing unit testbench, the flow through placement with its own checks, the
-scan shift simulation and `signoff run --early` on the placed database. It
-takes about 17 minutes on 8 threads.
+lock,design,bench,coverage,mutants`, the patched copy's model tests and
+`signoff run signoff/eauze_das_eco1.toml --only lock,design,bench,faults`, the
+four-state reset simulation, the crossing unit testbench, the flow through
+placement with its own checks, the scan shift simulation and `signoff run
+--early` on the placed database. In a clean clone of `a786530` with an empty `HOME`, `make ci NUM_CORES=6`
+passed in 704 s.
 
-The whole sign-off is:
+The whole sign-off, of release 1.0 and then of ECO1 on its database, is:
 
     make signoff NUM_CORES=8
 
@@ -196,7 +273,8 @@ target scripts on the final database, then `signoff run
 signoff/eauze_das.toml` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`),
 and fails if any part does; `make power-targets` (`partial_power`) fails it today.
 From an empty `build/` it takes about two and a half hours on eight threads (2 h 18 min in closing-3), most of it
-the two detailed routes (routing and ECO). Keep `NUM_CORES` the same from run
+the two detailed routes (routing and ECO); in closing-5 the 1.0 part took 2 h 19 min, and ECO1 with both
+sign-offs 57 minutes more. Keep `NUM_CORES` the same from run
 to run: it is one of the settings that each stage records, so a change runs
 the stages again.
 
@@ -212,6 +290,19 @@ git):
 | `make eco` | `eco/eauze_das.odb`, one round of repair on extracted wires and flavour changes after its reroute, or the routed database unchanged |
 | `make final` | `final/eauze_das.odb`, `.def`, `.v` (logical netlist), `_physical.v` (physical netlist), `.spef`, `.gds` |
 | `make views` | `views/eauze_das.lef`, `eauze_das_func.sdc`, `eauze_das_shift.sdc`, Liberty `eauze_das_ss.lib`, `_tt.lib`, `_ff.lib` |
+
+ECO1 (release 1.1) builds on an existing 1.0 final database and never
+rebuilds it; each target writes under `build/eco1/`:
+
+| Target | Output |
+|---|---|
+| `make eco1-source` | `src/`, the sources with `eco/eco1.patch` applied, and `design.json` |
+| `make eco1-synth` | `synth/eauze_das.v`, the copy synthesized by the frozen script |
+| `make eco1-cone` | `cone/cone.rpt`, `patch.tsv`: changed registers and one gate each |
+| `make eco1` | `flow/eco/eauze_das.odb`: patch gates and spares placed, changed nets routed and checked, flavour changes and fillers |
+| `make eco1-final`, `make eco1-views` | `flow/final/` and `views/`, as for 1.0 |
+| `make eco1-picture` | `eco1_change.png`, the change over the 1.0 layout |
+| `make eco1-signoff` | all of the above, the own checks on the ECO1 database, and `signoff run signoff/eauze_das_eco1.toml` |
 
 Own checks: `make design-targets`, `make clock-targets`, `make power-targets`
 (with `TARGETS_STAGE` or `CLOCK_TARGETS_STAGE` naming the stage), `make scan-sim`
@@ -233,6 +324,7 @@ when the content of its inputs or its settings changes.
 | `tests/reset/`, `tests/scan/` | four-state reset and scan shift testbenches |
 | `flow/` | constraints, Yosys and OpenROAD scripts |
 | `scripts/` | stage stamps, liberty unpacking, floorplan, target and simulation scripts |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of both releases, locked limits, open items |
+| `eco/` | ECO1's patch of RTL, model, cases and bench |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and their records |
