@@ -147,6 +147,18 @@ route: cts
 # then the flavour changes chosen on the new wires and fillers, in a session of their own
 ECO_SCRIPTS = flow/eco.tcl flow/clock_balance.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
 ECO_FLAVOUR_SCRIPTS = flow/eco_flavour.tcl flow/routed_stage.tcl flow/reports.tcl $(SHARED_SCRIPTS)
+
+# the flavour changes chosen on a rerouted database, and fillers, in a session of their own
+define flavour_recipe
+	@$(STAGE) --name $(1)flavour --stamp $(OUT_DIR)/flavour.stamp \
+	  --input $(ECO_FLAVOUR_SCRIPTS) $(OUT_DIR)/$(DESIGN)_routed.odb $(OUT_DIR)/flavour_changes.tcl \
+	  $(SDC_FILES) $(LIB_DIR)/stamp $(call settings,$(PHYSICAL_VARIABLES) OPENROAD_VERSION) \
+	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/eco_flavour.log \
+	  -- env $(call environment,$(PHYSICAL_VARIABLES)) INPUT_DB=$(OUT_DIR)/$(DESIGN)_routed.odb \
+	  FLAVOUR_CHANGES=$(OUT_DIR)/flavour_changes.tcl \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco_flavour.tcl
+endef
+
 eco: OUT_DIR = $(BUILD)/eco
 eco: INPUT_DB = $(BUILD)/route/$(DESIGN).odb
 eco: route
@@ -157,13 +169,7 @@ eco: route
 	  --log $(OUT_DIR)/eco.log \
 	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
-	@$(STAGE) --name eco-flavour --stamp $(OUT_DIR)/flavour.stamp \
-	  --input $(ECO_FLAVOUR_SCRIPTS) $(OUT_DIR)/$(DESIGN)_routed.odb $(OUT_DIR)/flavour_changes.tcl \
-	  $(SDC_FILES) $(LIB_DIR)/stamp $(call settings,$(PHYSICAL_VARIABLES) OPENROAD_VERSION) \
-	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/eco_flavour.log \
-	  -- env $(call environment,$(PHYSICAL_VARIABLES)) INPUT_DB=$(OUT_DIR)/$(DESIGN)_routed.odb \
-	  FLAVOUR_CHANGES=$(OUT_DIR)/flavour_changes.tcl \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco_flavour.tcl
+	$(call flavour_recipe,eco-)
 	@cat $(OUT_DIR)/reports/eco_summary.rpt
 
 # The GDS is streamed by KLayout from the final DEF, with every layout in the kit's gds folder.
@@ -301,13 +307,7 @@ eco1: eco1-cone
 	  PLACED_DEF=$(OUT_DIR)/$(DESIGN)_placed.def CHANGED_NETS=$(OUT_DIR)/changed_nets.txt \
 	  ECO1_ROUTED_DEF=$(OUT_DIR)/eco1_routed_scratch.def ECO1_ADJUSTMENTS=$(OUT_DIR)/eco1_adjustments.txt \
 	  sh flow/eco1_rounds.sh
-	@$(STAGE) --name eco1-flavour --stamp $(OUT_DIR)/flavour.stamp \
-	  --input $(ECO_FLAVOUR_SCRIPTS) $(OUT_DIR)/$(DESIGN)_routed.odb $(OUT_DIR)/flavour_changes.tcl \
-	  $(SDC_FILES) $(LIB_DIR)/stamp $(call settings,$(PHYSICAL_VARIABLES) OPENROAD_VERSION) \
-	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/eco_flavour.log \
-	  -- env $(call environment,$(PHYSICAL_VARIABLES)) INPUT_DB=$(OUT_DIR)/$(DESIGN)_routed.odb \
-	  FLAVOUR_CHANGES=$(OUT_DIR)/flavour_changes.tcl \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco_flavour.tcl
+	$(call flavour_recipe,eco1-)
 	@cat $(OUT_DIR)/reports/eco1_summary.rpt
 
 eco1-final: OUT_DIR = $(ECO1_FLOW)/final
