@@ -38,8 +38,10 @@ release 1.0. ``make clock-targets`` failed on the ECO1 database because the
 script counted the 78 spare flops, whose clocks are tied low, as registers that
 no clock reaches (5228 of 5306). Commit f7b8957 sets spare flops apart (every
 input tied, no load) and keeps any other register with a tied clock a failure;
-on the closing-5 databases it then passed at both levels
-(``scripts/clock_targets.tcl`` of f7b8957 run by hand on both final databases of closing-5, both modes: 5228 of 5228 registers clocked at SS, TT and FF, 78 spare flops apart in ECO1 and none in 1.0).
+run by hand on both final databases of closing-5 in both modes, it found 5228
+of 5228 registers clocked at SS, TT and FF, with the 78 spare flops apart in
+ECO1 and none in 1.0. A copy of the ECO1 database with the clock of
+``u_addrgen_cur.outside`` moved onto a tie net reads 5227 of 5228 and fails.
 
 Change
 ------
@@ -52,9 +54,12 @@ rule, six new generated cases with padding points (current and history,
 a directed section of the bench's ``edges`` run that reads OOW_COUNT after four
 rounds of such heads. ``make eco1-source`` applies the patch to a copy under
 ``build/eco1/src``. The fault ``tests/faults/eco1_outside_ignores_weight.patch``
-puts the 1.0 rule back into that copy; the patched bench fails on it in eleven
-of its twelve runs (for example ``OOW_COUNT reads 242, expected 206 to 206``
-in ``workload``), and only ``idle`` passes.
+puts the 1.0 rule back into that copy, and sign-off's ``faults`` check sees the
+``workload`` run fail on it (``OOW_COUNT reads 242, expected 206 to 206``). Run
+by hand on the 1.0 RTL, the patched bench failed in eleven of its twelve runs;
+only ``idle`` passed. ``lock`` was not applicable in closing-5, whose checkout
+has no locked limits beside it; in the working folder ``signoff lock`` gives
+LOCK PASS with the ECO1 limits.
 
 Cone
 ----

@@ -68,7 +68,7 @@ closing-3, closing-4 and closing-5).
   netlist.
 - `flow/eco1.tcl` adds the two gates beside their flops and 81 spare groups
   (1% of the standard-cell area, RVT) on free sites clear of 1.0 M2 wires,
-  moving no 1.0 cell. `flow/eco1_route.tcl` routes only the changed nets, with
+  moving no 1.0 cell; 78 groups stay after the routing check. `flow/eco1_route.tcl` routes only the changed nets, with
   every other net held as a special net in a scratch session, and
   `flow/eco1_timing.tcl` takes the new wires onto the patched database, checks
   them there with the router's checker and times them at SS and FF
@@ -100,8 +100,14 @@ idle and partial power are those of 1.0 to the digits given below
 (`runs/eco1.rst`, Timing after the change). As for 1.0, `make signoff` ends
 with an error from `make power-targets` (`partial_power`); in closing-5 it
 also failed in `make clock-targets` on the ECO1 database, which counted the
-spare flops as unclocked registers, and `f7b8957` fixes that script
-(`scripts/clock_targets.tcl` of f7b8957 run by hand on both final databases of closing-5, both modes: 5228 of 5228 registers clocked at SS, TT and FF, 78 spare flops apart in ECO1 and none in 1.0).
+spare flops as unclocked registers. Commit `f7b8957` fixes that script; run
+by hand on both final databases of closing-5 in both modes, it found 5228 of
+5228 registers clocked at SS, TT and FF, with the 78 spare flops apart in ECO1.
+
+Not run: one `make signoff` from an empty `build/` at a single commit that
+builds both levels. Closing-5 built 1.0 from empty at `1e956d6` and ECO1 in
+the same checkout at `a786530`; that whole run would take about 3 h 20 min on
+eight threads.
 
 ## Targets and results
 
