@@ -36,6 +36,7 @@ closing-4 1e16a19  whole sign-off    +5.4     0.0       +8.9     0        0     
 eco1-t1   none     ECO1 route trial  \-       \-        \-       \-       \-    1.0 final database  `eco1.rst`_
 eco1-t2   none     ECO1 route trial  \-       \-        \-       \-       \-    1.0 final database  `eco1.rst`_
 eco1-dev  3c10a71  ECO1 sign-off     +5.4     0.0       +8.9     \-       4     +722 cells          `eco1.rst`_
+eco1-rec  a55b0bb  ECO1 sign-off     +6.4     0.0       +8.9     \-       0     +704 cells          `eco1.rst`_
 closing-5 1e956d6  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `eco1.rst`_
 closing-5 a786530  ECO1 sign-off     +6.4     0.0       +8.9     \-       0     +704 cells          `eco1.rst`_
 release-2 a786530  ECO1 release      +6.4     0.0       +8.9     \-       0     closing-5 ECO1      `eco1.rst`_
@@ -84,7 +85,8 @@ clean run at 1e16a19, with the same databases as closing-3.
 Eco1-t1 and eco1-t2 are the first two attempts at routing only ECO1's changed
 nets, stopped in the router's first pass (``eco1.rst``). Eco1-dev is the first
 ECO1 layout on the closing-5 1.0 database, whose sign-off failed on spares
-under 1.0 wires. Closing-5 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
+under 1.0 wires; eco1-rec is the layout of the flow of a55b0bb on the same
+database, built and signed off by hand in the working folder before closing-5. Closing-5 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
 from a clean checkout of 1e956d6 with an empty ``build/``, which rebuilt
 release 1.0 with the final database of closing-3 and closing-4; its second row
 is ``make signoff`` in the same checkout updated to a786530, which found every
