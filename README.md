@@ -113,7 +113,8 @@ eight threads.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; `--release` 29 pass (clean checkout of `ff11c30`: SIGNOFF FAIL on four stale pending rows only) | closing-4, closing-3 at `1e16a19` | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; `--release` 29 pass (clean checkout of `ff11c30`: SIGNOFF FAIL on four stale pending rows only) | closing-4, closing-3 at `1e16a19`, closing-5 | met |
+| Sign-off verdict, release 1.1 (ECO1) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; `--release` 30 pass | closing-5 at `a786530`, release-2 | met |
 | Function, twelve bench runs | all pass | 16 of 16 items; all twelve runs on the synthesized and the final netlist from four starts (gatesim 24 of 24) | closing-3 | met |
 | Equivalence, final netlist to synthesized netlist and RTL | proved | pass (equiv, rtl) | closing-3 | met |
 | Review faults caught (R1 to R6, S1 to S5, P1) | every one | 12 of 12 | closing-3 | met |
