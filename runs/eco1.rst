@@ -27,6 +27,14 @@ database and signed off::
 
   SIGNOFF PASS eauze_das_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
+In the same checkout at 7c5e004, with every stage of both levels up to date,
+``make signoff NUM_CORES=8`` (16:48 to 17:23) ran both sign-offs again with
+their record checks, and every own script passed but the partial-load power
+target at both levels::
+
+  SIGNOFF PASS eauze_das: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+  SIGNOFF PASS eauze_das_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
 The ECO1 databases of this run and of an earlier one on the same commit and
 1.0 database (eco1-rec, in the working folder) share their placement (equal
 SHA-256) but not every wire of ``_45454_``; their sign-off figures and

@@ -40,6 +40,7 @@ eco1-rec  a55b0bb  ECO1 sign-off     +6.4     0.0       +8.9     \-       0     
 closing-5 1e956d6  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `eco1.rst`_
 closing-5 a786530  ECO1 sign-off     +6.4     0.0       +8.9     \-       0     +704 cells          `eco1.rst`_
 release-2 a786530  ECO1 release      +6.4     0.0       +8.9     \-       0     closing-5 ECO1      `eco1.rst`_
+closing-5 7c5e004  both sign-offs    +6.4     0.0       +8.9     \-       0     closing-5 layouts   `eco1.rst`_
 ========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -92,7 +93,9 @@ release 1.0 with the final database of closing-3 and closing-4; its second row
 is ``make signoff`` in the same checkout updated to a786530, which found every
 1.0 stage up to date, signed 1.0 off again and built and signed off ECO1.
 Release-2 is ``signoff run signoff/eauze_das_eco1.toml --release`` on that ECO1
-layout.
+layout. The last closing-5 row is ``make signoff NUM_CORES=8`` without
+``--record`` in the same checkout at 7c5e004, with every stage of both levels
+up to date; its slack column is ECO1's, and 1.0's stayed at +5.4 ps.
 
 .. _eco1.rst: eco1.rst
 .. _closing_1.rst: closing_1.rst

@@ -104,6 +104,11 @@ spare flops as unclocked registers. Commit `f7b8957` fixes that script; run
 by hand on both final databases of closing-5 in both modes, it found 5228 of
 5228 registers clocked at SS, TT and FF, with the 78 spare flops apart in ECO1.
 
+In the same checkout at `7c5e004`, with every stage of both levels up to date,
+`make signoff NUM_CORES=8` gave `SIGNOFF PASS eauze_das: 29 passed` and
+`SIGNOFF PASS eauze_das_eco1: 30 passed` (record checks included), and every
+own script passed but `make power-targets` (`partial_power`) at both levels.
+
 Not run: one `make signoff` from an empty `build/` at a single commit that
 builds both levels. Closing-5 built 1.0 from empty at `1e956d6` and ECO1 in
 the same checkout at `a786530`; that whole run would take about 3 h 20 min on
