@@ -94,13 +94,16 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl $(SHARED_SCRIPTS) \
   $(filter-out flow/floorplan.tcl,$(wildcard flow/floorplan*.tcl flow/pdn*.tcl flow/pins*.tcl))
 PLACE_SCRIPTS = flow/place.tcl $(SHARED_SCRIPTS) $(filter-out flow/place.tcl,$(wildcard flow/place*.tcl flow/scan*.tcl))
 
+# FLOORPLAN_SETTINGS names a level's own outline, which replaces the release 1.x outline.
+FLOORPLAN_SETTINGS ?=
 floorplan: OUT_DIR = $(BUILD)/floorplan
 floorplan: synth
 	@$(STAGE) --name floorplan --stamp $(OUT_DIR)/stamp \
-	  --input $(FLOORPLAN_SCRIPTS) flow/platform.tcl $(NETLIST) $(SDC_FILES) $(LIB_DIR)/stamp \
+	  --input $(FLOORPLAN_SCRIPTS) flow/platform.tcl $(NETLIST) $(SDC_FILES) $(LIB_DIR)/stamp $(FLOORPLAN_SETTINGS) \
 	  $(call settings,$(PHYSICAL_VARIABLES) NETLIST OPENROAD_VERSION) \
 	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/floorplan.log \
 	  -- env $(call environment,$(PHYSICAL_VARIABLES) NETLIST) \
+	  $(if $(FLOORPLAN_SETTINGS),FLOORPLAN_SETTINGS=$(FLOORPLAN_SETTINGS)) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/floorplan.tcl
 
 # Each later stage reads the database of the one before. INPUT_DB is set for each target, because
@@ -114,7 +117,8 @@ place: floorplan
 	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/place.log \
 	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/place.tcl
-	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(INPUT_DB) --placed $(OUT_DIR)/$(DESIGN).odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(INPUT_DB) --placed $(OUT_DIR)/$(DESIGN).odb \
+	  $(if $(FLOORPLAN_SETTINGS),--outline $(FLOORPLAN_SETTINGS)) $(FLOORPLAN_CHECK_ARGS)
 
 # clock tree, routing and hand-off views
 CTS_SCRIPTS = flow/cts.tcl flow/clock_balance.tcl flow/reports.tcl $(SHARED_SCRIPTS)
@@ -364,6 +368,33 @@ eco1-signoff:
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
+# Eight-lane derivative, release 2.0: the release 1.1 copy of the sources at LANES = 8, built by the
+# same stages under build/lanes8/flow with its own outline, at its own pinned thread count. Every tool
+# reads the copy with EAUZE_DAS_LANES defined as 8, since the locked bench sets no parameter.
+LANES8_DIR := build/lanes8
+LANES8_FLOW := $(LANES8_DIR)/flow
+LANES8_CORES ?= 7
+LANES8_OUTLINE := flow/lanes8/outline.tcl
+LANES8_DESIGN := $(LANES8_DIR)/design.json
+LANES8_STAGES := synth floorplan place cts route eco final views
+LANES8_MAKE = $(MAKE) BUILD=$(LANES8_FLOW) LANES=8 NUM_CORES=$(LANES8_CORES) RTL_FILES="$(ECO1_RTL)" \
+  BENCH_FILES="$(ECO1_BENCH)" FLOORPLAN_SETTINGS=$(LANES8_OUTLINE) CHECK_NAME=lanes8/ \
+  FLOORPLAN_CHECK_ARGS="--limits signoff/$(DESIGN)_lanes8.limits.toml" \
+  RESET_SIM_DIR=build/reset_sim/lanes8 OPERAND_HOLD_DIR=build/operand_hold/lanes8 \
+  POWER_DESIGN=$(LANES8_DESIGN) POWER_MACRO_MODEL=$(ECO1_SOURCE)/model/fakeram_256x64.sv
+
+.PHONY: lanes8-source $(addprefix lanes8-,$(LANES8_STAGES)) lanes8-checks lanes8-signoff
+
+lanes8-source: eco1-source
+	@$(STAGE) --name lanes8-source --stamp $(LANES8_DIR)/source.stamp \
+	  --input scripts/level_design.py $(ECO1_DIR)/design.json \
+	  --output $(LANES8_DESIGN) --log $(LANES8_DIR)/source.log \
+	  -- $(PYTHON) scripts/level_design.py --source $(ECO1_DIR)/design.json --define EAUZE_DAS_LANES=8 \
+	  --claim 16 --out $(LANES8_DESIGN)
+
+$(addprefix lanes8-,$(LANES8_STAGES)): lanes8-%: lanes8-source
+	@$(LANES8_MAKE) $*
+
 # scan shift through every chain, on the placed database or, with SCAN_SIM_STAGE = final, the final one
 CHECK_DIR ?= $(BUILD)
 CHECK_NAME ?=
@@ -448,21 +479,30 @@ test:
 	cmp build/test/vectors.memh tests/cases/vectors.memh
 	signoff run signoff/$(DESIGN).toml --only design,bench --out build/test/signoff
 
-# continuous integration: model tests, function checks, the four-state reset simulation, the
-# crossing unit testbench, the flow through placement with its own checks, scan shift through
-# every chain, and the early sign-off run on the placed database; for ECO1, the patched copy's
-# model tests and its function checks with its fault
-ci:
-	$(PYTHON) -m pytest -q model
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
-	$(MAKE) eco1-source
+# continuous integration, the levels side by side
+# Frozen levels (1.0 and ECO1): model tests, lock, design, bench and fault checks, the four-state
+# reset simulation and the crossing unit testbench. The eight-lane derivative: lock, design, bench
+# and mutants, the reset simulation at eight lanes, and the only flow run, through placement, with
+# its own floorplan checks, scan shift through every chain and the early sign-off run.
+ci: lanes8-source
+	@mkdir -p build/ci
+	$(MAKE) -j 2 --output-sync=target ci-frozen ci-lanes8 NUM_CORES=$(NUM_CORES)
+
+.PHONY: ci-frozen ci-lanes8
+ci-frozen:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,faults -j 4 --out build/ci/function
 	cd $(ECO1_SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider model
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,faults --out build/ci/eco1
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,faults -j 4 --out build/ci/eco1
 	$(MAKE) reset-sim
 	$(MAKE) cdc-sim
-	$(MAKE) place NUM_CORES=$(NUM_CORES)
-	$(MAKE) scan-sim NUM_CORES=$(NUM_CORES)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).odb --out build/ci/early
+
+ci-lanes8:
+	signoff run signoff/$(DESIGN)_lanes8.toml --only lock,design,bench,mutants -j 4 --out build/ci/lanes8_function
+	$(LANES8_MAKE) reset-sim
+	$(LANES8_MAKE) place
+	$(LANES8_MAKE) scan-sim
+	signoff run signoff/$(DESIGN)_lanes8.toml --early $(LANES8_FLOW)/place/$(DESIGN).odb --out build/ci/lanes8_early
 
 clean:
 	rm -rf $(BUILD) build/test

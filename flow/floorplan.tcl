@@ -34,6 +34,10 @@ puts [format "synthesized area: %.1f um2 of cells, %.1f um2 in %d SRAM banks" $c
 # steps (2.16 um), so that a bank flush with either core edge has its M4 pins on the M4 tracks.
 set core_width 189.756
 set core_height 118.800
+# A level with an outline of its own, such as the eight-lane derivative, names it in FLOORPLAN_SETTINGS.
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+  source $::env(FLOORPLAN_SETTINGS)
+}
 set margin 4.32
 set site_width 0.054
 set core_x0 $margin

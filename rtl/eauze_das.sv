@@ -1,8 +1,15 @@
 // Eauze-DAS temporal deformable attention sampler
+
+// Lanes of the sampling datapath: four in releases 1.0 and 1.1. The eight-lane derivative defines
+// EAUZE_DAS_LANES as 8 for every tool, since its bench instantiates the block without overrides.
+`ifndef EAUZE_DAS_LANES
+`define EAUZE_DAS_LANES 4
+`endif
+
 module eauze_das
   import das_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = `EAUZE_DAS_LANES
 ) (
   input  logic         clk_core,
   input  logic         clk_cfg,

@@ -15,6 +15,7 @@ CORE_ORIGIN_UM = (4.32, 4.32)
 CORE_SIZE_UM = (189.756, 118.800)
 DIE_SIZE_UM = (198.396, 127.440)
 HALO_UM = 1.08
+HEIGHT_STEP_UM = 2.16
 MIN_CHANNEL_UM = 10.0
 BANK_MASTER = "fakeram_256x64"
 BANK_ORIENTATIONS = ["MY", "R0", "MY", "R0"]
@@ -101,6 +102,23 @@ def check_utilization(block):
            f"(target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.1f})")
 
 
+def read_outline(path):
+    """A level's own outline: the core width and height that its floorplan settings set, in um."""
+    values = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = re.fullmatch(r"set (core_width|core_height) (\d+\.\d+)", line)
+            if not match:
+                raise RuntimeError(f"{path}:{number}: line not understood: {line}")
+            values[match.group(1)] = float(match.group(2))
+    if set(values) != {"core_width", "core_height"}:
+        raise RuntimeError(f"{path} sets {sorted(values)}, not core_width and core_height")
+    return values["core_width"], values["core_height"]
+
+
 def check_outline(block):
     core = block.getCoreArea()
     die = block.getDieArea()
@@ -109,6 +127,11 @@ def check_outline(block):
     expected_die = [0, 0] + [round(value * dbu) for value in DIE_SIZE_UM]
     frozen = ([core.xMin(), core.yMin(), core.dx(), core.dy()] == expected_core
               and [die.xMin(), die.yMin(), die.dx(), die.dy()] == expected_die)
+    # A bank flush with either core edge has its M4 pins on the M4 tracks only when the core height
+    # is a whole number of eight-row steps.
+    steps = core.dy() / round(HEIGHT_STEP_UM * dbu)
+    report(abs(steps - round(steps)) < 1e-9, "height steps",
+           f"core height {um(block, core.dy()):.3f} um is {steps:.3f} steps of {HEIGHT_STEP_UM} um")
     report(frozen and contains(die, core), "outline",
            f"core {um(block, core.dx()):.3f} x {um(block, core.dy()):.3f} um at "
            f"({um(block, core.xMin()):.3f}, {um(block, core.yMin()):.3f}), die {um(block, die.dx()):.3f} x "
@@ -470,9 +493,14 @@ def main():
     parser.add_argument("--floorplan", default="build/flow/floorplan/eauze_das.odb")
     parser.add_argument("--placed", default="build/flow/place/eauze_das.odb")
     parser.add_argument("--limits", default="signoff/eauze_das.limits.toml")
+    parser.add_argument("--outline", help="a level's floorplan settings with its own core width and height")
     args = parser.parse_args()
 
+    global CORE_SIZE_UM, DIE_SIZE_UM
     try:
+        if args.outline:
+            CORE_SIZE_UM = read_outline(args.outline)
+            DIE_SIZE_UM = tuple(round(size + 2 * origin, 3) for size, origin in zip(CORE_SIZE_UM, CORE_ORIGIN_UM))
         with open(args.limits, "rb") as handle:
             routing = tomllib.load(handle)["routing"]
         top_layer = routing["top_layer"]
