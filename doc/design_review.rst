@@ -197,3 +197,152 @@ Second review
        synchronized acknowledge are both low, also after a ``clk_cfg`` reset.
      - ``reset_cfg`` and ``reset_both``: resets in each cycle of an apply
        transfer, every head checked against one complete set.
+
+Eight-lane derivative
+---------------------
+
+The plan of the eight-lane derivative (release 2.0) was worked through against
+the requirements and against the RTL, specification, testbench, Makefile and
+run records of release 1.x. D1 to D6 are its findings. Their fixes are part of
+the derivative's plan, and the specification, section Eight-lane derivative
+(release 2.0), states those that concern the design. D7 to D9 were found later
+in the eight-lane RTL and the Makefile. Each of these three was shown in a
+short simulation of a scratch copy of the sources, outside the project's runs,
+and none of them is fixed in the RTL or the Makefile yet. Edges count from the
+accept of head N at edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - moderate
+     - The plan counted four latency cycles as free at eight lanes. A head
+       reserves its four beats at edge 1, and a taken beat reaches the start
+       decision one cycle later. With four added stages the last beat of head
+       N-1 leaves at edge 16, so head N+1 starts at 17 and the head after it at
+       33. Heads start 17 and 16 cycles apart in turn and the locked bench
+       fails ``workload`` (descriptors not accepted at a constant interval). A
+       scratch copy with four delay registers in front of the fuse unit, whose
+       tag clocks were kept running (see D7), showed this pattern, and with
+       three it ran at 16 cycles per head and latency 19. A stage for the
+       fan-out of fractions and weights is also needless, because the RTL keeps
+       one register copy of each weight per lane.
+     - At most three added stages with the eight-beat FIFO, and a ninth beat
+       for a fourth. No fan-out stage. A weight copy that misses timing is
+       duplicated before its data arrives.
+     - ``workload`` of the locked bench on the RTL at eight lanes, in the lock,
+       design and bench checks of the derivative's sign-off configuration:
+       passed, 16 cycles per head, latency 16. The same run on the synthesized
+       and final netlists: not run yet.
+   * - D2
+     - moderate
+     - Releases 1.0 and 1.1 miss the partial-load target at 57.1% for good, so
+       ``make signoff`` could never pass once they are built beside the
+       derivative, even with the derivative near its expected 32%.
+     - The partial-load target is claimed at the derivative, and 1.0 and 1.1
+       keep ``partial_power`` listed. ``make signoff`` reports a listed miss as
+       open with its figure and fails on any other. The 1.x row never covers
+       the derivative's own power targets.
+     - ``make signoff`` from a clean checkout, with the derivative's power
+       targets passing outright and the 1.x miss printed as open: not run yet.
+   * - D3
+     - moderate
+     - The ECO1 database is not bit-repeatable (runs closing-5 and eco1-rec
+       differ in the wires of one net, as the ECO1 run record shows), and
+       ``flow/floorplan.tcl`` held the 1.0 outline as literals. A rule of equal
+       SHA-256 for every frozen database then either forbids every shared edit
+       or cannot tell a harmless one.
+     - 1.0 keeps the SHA-256 of its synthesized netlist and final database at
+       eight threads. ECO1 keeps its placement SHA-256 and its sign-off
+       figures. The derivative has its own outline settings, and eight-lane RTL
+       changes are switched by ``LANES``.
+     - Checksums of the 1.0 netlist and database and of the ECO1 placement, and
+       the sign-off rows of the runs table, in the derivative's first full run
+       and in the release run: not run yet.
+   * - D4
+     - moderate
+     - Both chains side by side need 8 + 8 threads on 15 cores, and two flat
+       detailed routes at once (about 17 GB for 1.0 and about 34 GB for 105,000
+       cells, scaled from 19 GB for 59,000 cells in the sign-off command's
+       help) pass 48 GB. The changed-nets routing of ECO1 relied on no cell
+       moving or resizing, which a timing repair cannot promise.
+     - 8 threads for the 1.x chain and 7 for the derivative. Peak memory is
+       measured at the derivative's first route, and no two detailed routes run
+       together where their sum passes about 44 GB. The derivative's full ECO
+       reroute (about 75 minutes) is budgeted, and the changed-nets method is
+       used only where the edits fit it.
+     - Run record of the first full pass with stage times and peak memory: not
+       run yet. The clean ``make signoff`` within 6 hours: not run yet.
+   * - D5
+     - moderate
+     - ``make ci`` took 704 s at release 1.1. Placing the derivative adds about
+       8 minutes of global placement alone, before its synthesis, bench and
+       early sign-off run, so CI would reach about 30 minutes. The plan also
+       left out the derivative's mutants and coverage.
+     - Only the derivative is placed in CI. The frozen levels keep their lock,
+       design, bench and fault checks, and the derivative adds mutants once its
+       bench passes and coverage from its freeze. The levels run side by side.
+     - ``make ci`` time measured in a clean clone and recorded in the README:
+       not run yet.
+   * - D6
+     - minor
+     - A 32,300 um2 core at 1.6 to 1 is 227.3 x 142.1 um, a die of 35,560 um2
+       and not 35,000. The core height must also be a whole number of 2.16 um
+       steps.
+     - Outline ranges corrected. The outline is derived from the freeze netlist
+       under the 2.16 um rule, and the trial outline is 217.512 x 136.080 um
+       (63 steps).
+     - The derivative's floorplan check (outline and height steps) and its
+       ``die_area_um2`` goal: not run yet.
+   * - D7
+     - moderate
+     - An added stage without a longer drain. ``DRAIN_CYCLES`` in
+       ``das_intake`` (11) keeps the slot tag clocks running until the last
+       slot of a head has passed the last tag stage of ``das_fuse``, and not a
+       cycle longer. With one more stage the clocks stop while that stage holds
+       a valid end-of-group slot, so the FIFO counts a beat in every cycle and
+       ``res_valid`` rises with no head outstanding.
+     - Each added stage adds one to ``DRAIN_CYCLES``, switched by ``LANES``
+       with the stage. The specification states the rule. No stage has been
+       added, so the RTL is unchanged.
+     - Found by reading ``DRAIN_CYCLES`` in ``das_intake`` and the tag stages
+       of ``das_fuse``. A scratch copy with one delay register in front of the
+       fuse unit failed ``workload`` and ``sparse`` at once ("res_valid with no
+       head outstanding") and passed with a drain of 12. No project run covers
+       it until a stage is added, and then ``workload`` and ``sparse`` do.
+   * - D8
+     - minor
+     - A ninth beat made only by setting ``ENTRIES`` in ``das_fuse`` and
+       ``FIFO_BEATS`` in ``das_intake`` to 9. The three-bit write pointer of
+       the FIFO still wraps at eight, so entries 0 and 8 load together while
+       the one-hot read select turns over nine, and beats leave with the wrong
+       data, tag and last flag.
+     - The write pointer wraps at ``ENTRIES``. The specification states the
+       rule. The RTL is unchanged, because no fourth stage has been added.
+     - Found by reading the FIFO write pointer in ``das_fuse`` and the credit
+       limit in ``das_intake``. A scratch copy with four delay registers, the
+       fuse unit's tag clocks kept running and nine entries failed ``workload``
+       with the three-bit pointer, and ran at 16 cycles per head and latency 20
+       with a pointer that wraps at nine. No project run covers it.
+   * - D9
+     - moderate
+     - ``make operand-hold`` builds the bench with Verilator from the RTL files
+       alone, with neither ``EAUZE_DAS_LANES`` nor a ``LANES`` override. The
+       derivative's make settings give it a directory of its own, but the top
+       module then defaults to four lanes, so the operand holding of the
+       eight-lane block is never checked.
+     - Open. The recipe must pass the level's defines to Verilator
+       (``EAUZE_DAS_LANES`` = 8 for the derivative).
+     - Found by reading the operand-hold recipe and the derivative's make
+       settings in the Makefile, and the ``EAUZE_DAS_LANES`` default in
+       ``eauze_das``. A scratch build with the recipe's Verilator options on
+       the derivative's files ran ``workload`` at 32 cycles per head. With
+       ``EAUZE_DAS_LANES`` = 8 added, ``edges`` and ``workload`` passed with
+       operand holding checked, at 16 cycles per head. ``make operand-hold``
+       itself was not run for the derivative.

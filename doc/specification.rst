@@ -404,3 +404,127 @@ Full scan uses 16 chains, each within one clock domain: 15 on ``clk_core`` and
 with a scan twin and swapped for it in placement, and the chains are stitched by
 location. No chain ends on a synchronizer's first stage. In ``shift`` mode both
 clock ports run at 10 ns.
+
+Eight-lane derivative (release 2.0)
+-----------------------------------
+
+The eight-lane derivative is the same block built with ``LANES`` = 8. It is the
+level ``eauze_das_lanes8``, flat, with the top module ``eauze_das``, and it
+carries the function of release 1.1, so OOW_COUNT follows the ECO1 counting
+rule. Its sources are the release 1.1 copy at ``LANES`` = 8. The testbench
+instantiates the block without a parameter, so simulation takes the lane count
+from ``EAUZE_DAS_LANES``, which is defined as 8 for this level and gives four
+lanes when it is not defined. Ports, registers, clocks, resets, modes and port
+budgets are those of release 1.x. The derivative runs one head every 16
+cycles, the sustained rate at which the partial-load target can be met, and it
+has an outline of its own.
+
+Schedule at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass covers a whole channel group, so a head takes 16 slots, and slot s works
+on point s mod 4 of channel group s div 4. The corner router keeps the whole
+bank word, and the fuse unit writes a whole FIFO entry at the end of each
+group. The steps up to edge 14 are those of the table in `Pipeline and
+schedule`_. Group 0 enters the FIFO at edge 15, where ``res_valid`` is set, and
+beats 0 to 3 are sampled at edges 16, 20, 24 and 28. The next descriptor is
+accepted and started at edge 16, so a head lives 28 cycles and two heads are in
+flight. The workload run of the testbench on the RTL at eight lanes gives
+``FIGURE cycles_per_head 16`` and ``FIGURE latency_cycles 16``.
+
+The result FIFO holds eight beats. The sequencer reserves a head's four beats
+at the edge after the head starts (edge 1) and frees a beat at the edge at
+which it is taken. A start at edge s is decided in the cycle before it, from
+the count registered at edge s - 1, so a beat taken at edge t allows a start at
+edge t + 1 at the earliest. A head starts only when at most four beats are
+reserved.
+
+Take head N accepted at edge 0, with ``res_ready`` held at 1. Head N+1 can
+start at edge 16 only if the count at edge 15 is no more than four. Head N
+holds its four beats until edge 16, and the last beat of head N-1 was taken at
+edge 12, so the count is exactly four and head N+1 starts on time. The
+reservation then peaks at seven beats at edge 17.
+
+Every stage added between the input register and the result FIFO delays each
+beat by one cycle. With k added stages the last beat of head N-1 is taken at
+edge 12 + k, which must be no later than edge 15. Up to three stages therefore
+keep one head every 16 cycles, with the first beat at edge 19 at most. A
+fourth stage would still meet the latency limit with its first beat at edge
+20, but head N+1 would wait for the last beat of head N-1 and start at edge 17.
+The head after it is on time again, so heads would start 17 and 16 cycles apart
+in turn, which the testbench rejects. A fourth stage therefore needs a ninth
+beat. No stage has been added so far. An added stage must also meet these
+rules:
+
+* The current and history paths get it alike, and it is switched by
+  ``LANES``.
+* The drain count of the sequencer (``DRAIN_CYCLES``, 11) grows by one for
+  each stage, so that the slot tag clocks run until the last slot of a head has
+  reached the FIFO. Otherwise the last tag stage of the fuse unit stops on a
+  valid end-of-group slot, and the FIFO counts a new beat in every cycle.
+* A ninth beat sets both ``FIFO_BEATS`` of the intake and ``ENTRIES`` of the
+  fuse unit to 9, and the FIFO write pointer must then wrap at nine, because
+  the present three-bit pointer wraps at eight.
+* Head N reads its context last when its final beat enters the FIFO at edge
+  27 + k, and head N+2 reloads the same context entry at edge 33. The two-entry
+  head context therefore holds for every stage count that the latency limit
+  allows.
+
+Power at eight lanes
+~~~~~~~~~~~~~~~~~~~~
+
+Full load at eight lanes is one head every 16 cycles, so one descriptor per 64
+cycles is a quarter of full load. The derivation of `Power at idle and partial
+load`_ then gives a lower bound of::
+
+  P_partial / P_full >= 0.25 + 0.75 x P_idle / P_full
+
+The targets stay as they are, at most 45% at partial load and at most 15% at
+idle. At the idle limit the bound is 36.25%, and it reaches 45% only at an idle
+ratio of 26.7%, so the partial-load target fits this rate. The partial-load
+target is claimed at this level, while releases 1.0 and 1.1 keep their miss
+listed with its figure. The derivative has no final database yet, so its power
+has not been measured.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Trial synthesis at eight lanes (``make lanes8-synth``, the frozen synthesis
+script on the derivative's sources) gives 82,623 cells in 10,069.1 um2 of
+standard cells, and the eight SRAMs take 5,617.9 um2. These are trial figures.
+The freeze netlist's count and area take their place at the derivative's RTL
+freeze.
+
+.. lanes8-freeze
+
+We derive the outline as in release 1.x, from 53% starting utilization of the
+level's synthesized cells and SRAMs at 1.6 to 1, with the core height a whole
+number of 2.16 um steps and a 4.32 um margin for the core ring on each side.
+From the trial figures the core needs 15,687.0 / 0.53 = 29,598 um2. At 1.6 to 1
+that is 136.01 um high, which rounds up to 63 steps (136.080 um). The width is
+then 29,598 / 136.080 = 217.505 um, which rounds up to 4,028 sites of 0.054 um
+(217.512 um), and the core is 1.598 to 1.
+
+===================== ============ ============ ===========
+Trial outline         Width        Height       Area
+===================== ============ ============ ===========
+core                  217.512 um   136.080 um   29,599 um2
+die                   226.152 um   144.720 um   32,729 um2
+===================== ============ ============ ===========
+
+``flow/lanes8/outline.tcl`` holds the trial core, which ``flow/floorplan.tcl``
+reads for this level and ``scripts/check_floorplan.py`` holds the placed design
+to, together with the 2.16 um height rule. The outline is fixed at the
+derivative's RTL freeze and then joins its limits as a goal on
+``die_area_um2``.
+
+.. lanes8-freeze
+
+The floorplan keeps the topology of release 1.x. The four current-map banks sit
+on the north edge and the four history-map banks on the south edge, each row as
+two facing pairs (MY then R0) flush with the core edge, and the fill pins stay
+above the north row. The middle band between the rows is 136.080 - 2 x 42.0 =
+52.08 um high, about 52 um against 35 um in release 1.x, and it takes the row
+interpolation of both pipelines at twice the width. Intake, warp and address
+generation stay in the west band, and the fuse unit, the result FIFO and the
+result pins in the east band.
