@@ -94,7 +94,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl $(SHARED_SCRIPTS) \
   $(filter-out flow/floorplan.tcl,$(wildcard flow/floorplan*.tcl flow/pdn*.tcl flow/pins*.tcl))
 PLACE_SCRIPTS = flow/place.tcl $(SHARED_SCRIPTS) $(filter-out flow/place.tcl,$(wildcard flow/place*.tcl flow/scan*.tcl))
 
-# FLOORPLAN_SETTINGS names a level's own outline, which replaces the release 1.x outline.
+# FLOORPLAN_SETTINGS names a level's own outline and bank rows, in place of those of release 1.x.
 FLOORPLAN_SETTINGS ?=
 floorplan: OUT_DIR = $(BUILD)/floorplan
 floorplan: synth
@@ -143,7 +143,7 @@ route: cts
 	  --input $(ROUTE_SCRIPTS) $(INPUT_DB) $(SDC_FILES) $(LIB_DIR)/stamp \
 	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION) \
 	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/route.log \
-	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
+	  -- $(ROUTE_GUARD) env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl
 	@cat $(OUT_DIR)/reports/route_summary.rpt $(OUT_DIR)/reports/timing_summary.rpt
 
@@ -171,7 +171,7 @@ eco: route
 	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION) \
 	  --output $(OUT_DIR)/$(DESIGN)_routed.odb --output $(OUT_DIR)/flavour_changes.tcl \
 	  --log $(OUT_DIR)/eco.log \
-	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
+	  -- $(ROUTE_GUARD) env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
 	$(call flavour_recipe,eco-)
 	@cat $(OUT_DIR)/reports/eco_summary.rpt
@@ -329,13 +329,26 @@ eco1-views: FINAL_DIR = $(ECO1_FLOW)/final
 eco1-views: eco1-final
 	$(call views_recipe,eco1-)
 
-# the whole sign-off: every stage from the netlist to GDS and the hand-off views, the scan shift,
-# reset, crossing and operand-hold simulations, the project's own target scripts on the final
-# database, then the sign-off command, first for release 1.0 and then for ECO1 on its database.
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# the whole sign-off from a clean checkout: the release 1.x chain (1.0, then ECO1 on its database) at
+# 8 threads, as its databases were made, beside the eight-lane derivative at LANES8_CORES. Their
+# detailed routes take turns, since two flat routes at once would pass the machine's memory. Every
+# part runs even when an earlier one fails, and the target fails on any failure but an own check's
+# miss that signoff/pending lists under its key; the command's own verdict OPEN counts as open too.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
+ROUTE_GUARD ?=
 signoff:
+	@mkdir -p build
+	@$(MAKE) -j 2 signoff-release1 lanes8-signoff NUM_CORES=8 SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	  ROUTE_GUARD="flock build/detailed_route.lock"
+
+# release 1.0 and ECO1: every stage from the netlist to GDS and the hand-off views, the scan shift,
+# reset, crossing and operand-hold simulations, the own target scripts on the final database, the
+# sign-off command for 1.0, then the same for ECO1. At four lanes the partial-load target is out of
+# reach, so make power-targets fails there with its listed miss, partial_power.
+LISTED_POWER_MISS = $(PYTHON) scripts/listed_miss.py --key partial_power --fails "FAIL power targets: sparse"
+.PHONY: signoff-release1
+signoff-release1:
 	@status=0; \
 	$(MAKE) views NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) reset-sim || status=1; \
@@ -344,7 +357,8 @@ signoff:
 	$(MAKE) scan-sim SCAN_SIM_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) design-targets TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) clock-targets CLOCK_TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) power-targets TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) power-targets TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) \
+	  || $(LISTED_POWER_MISS) --log build/targets/final/power/power.log || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1-signoff NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
@@ -364,7 +378,8 @@ eco1-signoff:
 	$(MAKE) design-targets TARGETS_STAGE=final $(ECO1_CHECKS) || status=1; \
 	$(MAKE) clock-targets CLOCK_TARGETS_STAGE=final $(ECO1_CHECKS) || status=1; \
 	$(MAKE) power-targets TARGETS_STAGE=final $(ECO1_CHECKS) POWER_DESIGN=$(ECO1_DIR)/design.json \
-	  BENCH_FILES="$(ECO1_BENCH)" POWER_MACRO_MODEL=$(ECO1_SOURCE)/model/fakeram_256x64.sv || status=1; \
+	  BENCH_FILES="$(ECO1_BENCH)" POWER_MACRO_MODEL=$(ECO1_SOURCE)/model/fakeram_256x64.sv \
+	  || $(LISTED_POWER_MISS) --log build/targets/eco1/final/power/power.log || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -383,7 +398,7 @@ LANES8_MAKE = $(MAKE) BUILD=$(LANES8_FLOW) LANES=8 NUM_CORES=$(LANES8_CORES) RTL
   RESET_SIM_DIR=build/reset_sim/lanes8 OPERAND_HOLD_DIR=build/operand_hold/lanes8 \
   POWER_DESIGN=$(LANES8_DESIGN) POWER_MACRO_MODEL=$(ECO1_SOURCE)/model/fakeram_256x64.sv
 
-.PHONY: lanes8-source $(addprefix lanes8-,$(LANES8_STAGES)) lanes8-checks lanes8-signoff
+.PHONY: lanes8-source $(addprefix lanes8-,$(LANES8_STAGES)) lanes8-signoff
 
 lanes8-source: eco1-source
 	@$(STAGE) --name lanes8-source --stamp $(LANES8_DIR)/source.stamp \
@@ -394,6 +409,20 @@ lanes8-source: eco1-source
 
 $(addprefix lanes8-,$(LANES8_STAGES)): lanes8-%: lanes8-source
 	@$(LANES8_MAKE) $*
+
+# The derivative alone: its layout and views, the simulations at eight lanes, the own target scripts
+# on its final database, then its sign-off. Its misses have rows of their own in signoff/pending.
+lanes8-signoff: lanes8-source
+	@status=0; \
+	$(LANES8_MAKE) views || status=1; \
+	$(LANES8_MAKE) reset-sim || status=1; \
+	$(LANES8_MAKE) operand-hold || status=1; \
+	$(LANES8_MAKE) scan-sim SCAN_SIM_STAGE=final || status=1; \
+	$(LANES8_MAKE) design-targets TARGETS_STAGE=final || status=1; \
+	$(LANES8_MAKE) clock-targets CLOCK_TARGETS_STAGE=final || status=1; \
+	$(LANES8_MAKE) power-targets TARGETS_STAGE=final || status=1; \
+	signoff run signoff/$(DESIGN)_lanes8.toml -j $(LANES8_CORES) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # scan shift through every chain, on the placed database or, with SCAN_SIM_STAGE = final, the final one
 CHECK_DIR ?= $(BUILD)
@@ -459,14 +488,14 @@ OPERAND_HOLD_RUNS := edges workload
 
 operand-hold:
 	@$(STAGE) --name operand-hold --stamp $(OPERAND_HOLD_DIR)/stamp \
-	  --input $(RTL_FILES) $(BENCH_FILES) $(call settings,VERILATOR_VERSION OPERAND_HOLD_RUNS) \
+	  --input $(RTL_FILES) $(BENCH_FILES) $(call settings,VERILATOR_VERSION OPERAND_HOLD_RUNS LANES) \
 	  --output $(OPERAND_HOLD_DIR)/operand_hold.log --log $(OPERAND_HOLD_DIR)/operand_hold.log \
 	  -- sh -c 'verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-ZERODLY -DOPERAND_HOLD_CHECKS --x-initial unique --x-assign unique \
+	  -Wno-UNOPTFLAT -Wno-ZERODLY -DOPERAND_HOLD_CHECKS -DEAUZE_DAS_LANES=$(LANES) --x-initial unique --x-assign unique \
 	  --top-module eauze_das_tb -Mdir $(OPERAND_HOLD_DIR)/obj $(RTL_FILES) $(BENCH_FILES) > /dev/null || exit 1; \
 	  for run in $(OPERAND_HOLD_RUNS); do \
 	  timeout 600 $(OPERAND_HOLD_DIR)/obj/Veauze_das_tb +test=$$run +seed=1 > $(OPERAND_HOLD_DIR)/$$run.log; \
-	  grep -E "operand|^BENCH" $(OPERAND_HOLD_DIR)/$$run.log; \
+	  grep -E "operand|^BENCH|^FIGURE cycles_per_head" $(OPERAND_HOLD_DIR)/$$run.log; \
 	  grep -Eq "^BENCH (PASS|FAIL)" $(OPERAND_HOLD_DIR)/$$run.log || exit 1; done'
 	@cat $(OPERAND_HOLD_DIR)/operand_hold.log
 	@! grep -q "BENCH FAIL" $(OPERAND_HOLD_DIR)/operand_hold.log

@@ -60,6 +60,10 @@ set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set channel 10.8
 set bank_row_width [expr {4 * $bank_width + 2 * $channel}]
 set bank_row_x0 [expr {$core_x0 + round(($core_width - $bank_row_width) / 2 / $site_width) * $site_width}]
+# A level's settings may give the width of the west band instead of centring the rows.
+if {[info exists west_band_width]} {
+  set bank_row_x0 [expr {$core_x0 + round($west_band_width / $site_width) * $site_width}]
+}
 foreach {window y} [list u_win_cur [expr {$core_y1 - $bank_height}] u_win_hist $core_y0] {
   set window_banks {}
   foreach inst $banks {

@@ -110,11 +110,11 @@ def read_outline(path):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
-            match = re.fullmatch(r"set (core_width|core_height) (\d+\.\d+)", line)
+            match = re.fullmatch(r"set (core_width|core_height|west_band_width) (\d+\.\d+)", line)
             if not match:
                 raise RuntimeError(f"{path}:{number}: line not understood: {line}")
             values[match.group(1)] = float(match.group(2))
-    if set(values) != {"core_width", "core_height"}:
+    if not {"core_width", "core_height"} <= set(values):
         raise RuntimeError(f"{path} sets {sorted(values)}, not core_width and core_height")
     return values["core_width"], values["core_height"]
 
