@@ -67,11 +67,13 @@ and [Runs](runs/runs.rst).
 Open:
 - Partial-load power at both 1.x releases, 57.1% against 45%, bound by four
   lanes (`partial_power` in `signoff/pending`). The target is claimed at 2.0.
-- The command's lock check now stops with "there are two lists of open
-  items, tb/pending and signoff/pending; keep one", because the locked folder
-  holds both lists (`tool:` row for `eauze_das:lock` and `eauze_das_eco1:lock`
-  in `signoff/pending`). Its files item passes (0 of 8 locked files missing or
-  changed).
+- The command's lock check stops with "there are two lists of open items,
+  tb/pending and signoff/pending; keep one" wherever the locked folder is
+  present, because that folder holds both lists. Its files item still passes
+  (0 of 8 locked files missing or changed). The command refuses a pending row
+  for it ("the lock can't be left open"), so it has none, and sign-off of 1.0
+  and 1.1 fails on lock in this working folder while a clean checkout, which
+  has no locked folder beside it, reads lock as not applicable.
 - The derivative `eauze_das_lanes8` is open in whole (row
   `eauze_das_lanes8:*`).
 - No `make signoff` from an empty `build/` has built both 1.x levels at one
