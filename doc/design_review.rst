@@ -207,9 +207,9 @@ run records of release 1.x. D1 to D6 are its findings. Their fixes are part of
 the derivative's plan, and the specification, section Eight-lane derivative
 (release 2.0), states those that concern the design. D7 to D9 were found later
 in the eight-lane RTL and the Makefile. Each of these three was shown in a
-short simulation of a scratch copy of the sources, outside the project's runs,
-and none of them is fixed in the RTL or the Makefile yet. Edges count from the
-accept of head N at edge 0.
+short simulation of a scratch copy of the sources, outside the project's runs.
+D9 is fixed in the Makefile, and D7 and D8 are rules for a stage that has not
+been added. Edges count from the accept of head N at edge 0.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,13 @@ accept of head N at edge 0.
        changes are switched by ``LANES``.
      - Checksums of the 1.0 netlist and database and of the ECO1 placement, and
        the sign-off rows of the runs table, in the derivative's first full run
-       and in the release run: not run yet.
+       and in the release run. After the shared edits of the derivative (the
+       lane define in ``eauze_das`` and the level settings in
+       ``flow/floorplan.tcl``), the 1.0 netlist (``72eaf1b5...``), floorplan
+       database (``1e652783...``) and, with every later stage up to date, final
+       database (``1d04334f...``), the ECO1 netlist (``f8a4838b...``) and ECO1
+       placement (``6d1e8cf2...``) are those of closing-5, in the working
+       build at eight threads. A rebuild from a clean checkout: not run yet.
    * - D4
      - moderate
      - Both chains side by side need 8 + 8 threads on 15 cores, and two flat
@@ -277,8 +283,9 @@ accept of head N at edge 0.
        together where their sum passes about 44 GB. The derivative's full ECO
        reroute (about 75 minutes) is budgeted, and the changed-nets method is
        used only where the edits fit it.
-     - Run record of the first full pass with stage times and peak memory: not
-       run yet. The clean ``make signoff`` within 6 hours: not run yet.
+     - Run record of the first full pass with stage times and peak memory
+       (``runs/lanes8_first_pass.rst``). The clean ``make signoff`` within 6
+       hours: not run yet.
    * - D5
      - moderate
      - ``make ci`` took 704 s at release 1.1. Placing the derivative adds about
@@ -298,8 +305,10 @@ accept of head N at edge 0.
      - Outline ranges corrected. The outline is derived from the freeze netlist
        under the 2.16 um rule, and the trial outline is 217.512 x 136.080 um
        (63 steps).
-     - The derivative's floorplan check (outline and height steps) and its
-       ``die_area_um2`` goal: not run yet.
+     - The derivative's floorplan check (outline and height steps) passed on
+       its placed database, 14 of 14 items, and its height item failed on a
+       scratch floorplan 135.540 um high (62.75 steps). The ``die_area_um2``
+       goal joins the locked limits with the frozen outline (32,728.7 um2).
    * - D7
      - moderate
      - An added stage without a longer drain. ``DRAIN_CYCLES`` in
@@ -337,12 +346,40 @@ accept of head N at edge 0.
        derivative's make settings give it a directory of its own, but the top
        module then defaults to four lanes, so the operand holding of the
        eight-lane block is never checked.
-     - Open. The recipe must pass the level's defines to Verilator
-       (``EAUZE_DAS_LANES`` = 8 for the derivative).
+     - The recipe passes ``EAUZE_DAS_LANES`` to Verilator from ``LANES``, which
+       the derivative's make settings set to 8, and prints the rate that the
+       run measured.
      - Found by reading the operand-hold recipe and the derivative's make
        settings in the Makefile, and the ``EAUZE_DAS_LANES`` default in
        ``eauze_das``. A scratch build with the recipe's Verilator options on
        the derivative's files ran ``workload`` at 32 cycles per head. With
        ``EAUZE_DAS_LANES`` = 8 added, ``edges`` and ``workload`` passed with
-       operand holding checked, at 16 cycles per head. ``make operand-hold``
-       itself was not run for the derivative.
+       operand holding checked, at 16 cycles per head. With the fix,
+       ``make operand-hold`` at eight lanes passed ``edges`` and ``workload``
+       with ``FIGURE cycles_per_head 16``.
+   * - D10
+     - moderate
+     - Bank rows centred in x as in release 1.x. At eight lanes the middle
+       band cannot hold both pipelines, so lane logic spills to both sides of
+       each bank row, and the placer split lane 6 of the current map across the
+       north row. Its row stage missed setup by 54.6 ps at placement, with 140
+       um of wire on 600 ps of logic. A denser placement moved the split to a
+       history lane.
+     - The bank rows start 40 um from the west core edge, so the front end
+       keeps the west band and lane logic spills only east, toward the fuse
+       unit.
+     - Trial placements lanes8-place-1 (centred, -54.6 ps) and lanes8-place-w40
+       (+23.8 ps), and the derivative's floorplan check
+       (``runs/lanes8_placement.rst``).
+   * - D11
+     - moderate
+     - An RTL change switched by ``LANES`` still changes the four-lane netlist.
+       A new port of the corner router, unused at four lanes, changed the 1.0
+       netlist's SHA-256, because ABC maps a netlist whose order differs. The
+       rule of D3 then allows no eight-lane RTL change in a shared file, only
+       preprocessor-level switching, which the statement of work does not
+       name.
+     - Open. The derivative needed no RTL change to meet timing at placement.
+       A later change must show the 1.0 netlist checksum unchanged before it
+       lands.
+     - Found in the placement timing work (``runs/lanes8_placement.rst``).

@@ -489,36 +489,31 @@ has not been measured.
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-Trial synthesis at eight lanes (``make lanes8-synth``, the frozen synthesis
-script on the derivative's sources) gives 82,623 cells in 10,069.1 um2 of
-standard cells, and the eight SRAMs take 5,617.9 um2. These are trial figures.
-The freeze netlist's count and area take their place at the derivative's RTL
-freeze.
-
-.. lanes8-freeze
+The RTL of the derivative is frozen at commit 2e0020b: the release 1.1 sources
+with ``LANES`` = 8 and nothing else changed. Its netlist (``make lanes8-synth``,
+the frozen synthesis script) has 82,623 cells in 10,069.1 um2 of standard
+cells, and the eight SRAMs take 5,617.9 um2. A later change at eight lanes needs
+a reason from a report, a review or a failing test.
 
 We derive the outline as in release 1.x, from 53% starting utilization of the
-level's synthesized cells and SRAMs at 1.6 to 1, with the core height a whole
+freeze netlist's cells and SRAMs at 1.6 to 1, with the core height a whole
 number of 2.16 um steps and a 4.32 um margin for the core ring on each side.
-From the trial figures the core needs 15,687.0 / 0.53 = 29,598 um2. At 1.6 to 1
-that is 136.01 um high, which rounds up to 63 steps (136.080 um). The width is
-then 29,598 / 136.080 = 217.505 um, which rounds up to 4,028 sites of 0.054 um
-(217.512 um), and the core is 1.598 to 1.
+The core needs 15,687.0 / 0.53 = 29,598 um2. At 1.6 to 1 that is 136.01 um
+high, which rounds up to 63 steps (136.080 um). The width is then 29,598 /
+136.080 = 217.505 um, which rounds up to 4,028 sites of 0.054 um (217.512 um),
+and the core is 1.598 to 1.
 
-===================== ============ ============ ===========
-Trial outline         Width        Height       Area
-===================== ============ ============ ===========
-core                  217.512 um   136.080 um   29,599 um2
-die                   226.152 um   144.720 um   32,729 um2
-===================== ============ ============ ===========
+===================== ============ ============ ============
+Frozen outline        Width        Height       Area
+===================== ============ ============ ============
+core                  217.512 um   136.080 um   29,599.0 um2
+die                   226.152 um   144.720 um   32,728.7 um2
+===================== ============ ============ ============
 
-``flow/lanes8/outline.tcl`` holds the trial core, which ``flow/floorplan.tcl``
-reads for this level and ``scripts/check_floorplan.py`` holds the placed design
-to, together with the 2.16 um height rule. The outline is fixed at the
-derivative's RTL freeze and then joins its limits as a goal on
-``die_area_um2``.
-
-.. lanes8-freeze
+``flow/lanes8/outline.tcl`` holds the core, which ``flow/floorplan.tcl`` reads
+for this level and ``scripts/check_floorplan.py`` holds the placed design to,
+together with the 2.16 um height rule. The die area joins the level's limits
+as a goal on ``die_area_um2``.
 
 The floorplan keeps the topology of release 1.x. The four current-map banks sit
 on the north edge and the four history-map banks on the south edge, each row as
@@ -527,4 +522,9 @@ above the north row. The middle band between the rows is 136.080 - 2 x 42.0 =
 52.08 um high, about 52 um against 35 um in release 1.x, and it takes the row
 interpolation of both pipelines at twice the width. Intake, warp and address
 generation stay in the west band, and the fuse unit, the result FIFO and the
-result pins in the east band.
+result pins in the east band. The bank rows start 40 um from the west core edge
+rather than in the middle of the core. The west band holds only the front end,
+which does not grow with the lanes, so lane logic that the middle band cannot
+hold spreads east toward the fuse unit. With centred rows it spread to both
+sides, and a lane split across a bank row missed setup by 54.6 ps at
+placement.

@@ -41,6 +41,13 @@ closing-5 1e956d6  whole sign-off    +5.4     0.0       +8.9     0        0     
 closing-5 a786530  ECO1 sign-off     +6.4     0.0       +8.9     \-       0     +704 cells          `eco1.rst`_
 release-2 a786530  ECO1 release      +6.4     0.0       +8.9     \-       0     closing-5 ECO1      `eco1.rst`_
 closing-5 7c5e004  both sign-offs    +6.4     0.0       +8.9     \-       0     closing-5 layouts   `eco1.rst`_
+lanes8-s1 2e0020b  synthesis         \-       \-        \-       \-       \-    82,623, 10,069 um2  `lanes8_synthesis.rst`_
+lanes8-p1 2e0020b  placement, scan   -54.6    -221.9    -11.8    0        \-    82,623, 10,069 um2  `lanes8_placement.rst`_
+lanes8-d7 none     placement, scan   -50.8    -238.9    -12.1    \-       \-    density 0.70        `lanes8_placement.rst`_
+lanes8-d8 none     placement, scan   -87.3    -495.2    -10.8    \-       \-    density 0.80        `lanes8_placement.rst`_
+lanes8-w5 none     placement, scan   +20.1    0.0       -13.6    0        \-    west band 50.652 um `lanes8_placement.rst`_
+lanes8-w4 none     placement, scan   +23.8    0.0       -14.1    0        \-    west band 40 um     `lanes8_placement.rst`_
+lanes8-p4 eb891d8  placement, scan   +23.8    0.0       -14.1    0        \-    82,623, 10,069 um2  `lanes8_placement.rst`_
 ========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -58,6 +65,8 @@ route after repair, on estimated wires, and the router's own violation count. It
 stopped at filler placement before writing its database.
 
 .. _trial_synthesis.rst: trial_synthesis.rst
+.. _lanes8_synthesis.rst: lanes8_synthesis.rst
+.. _lanes8_placement.rst: lanes8_placement.rst
 .. _place_timing.rst: place_timing.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst

@@ -24,12 +24,12 @@ It is not yet signed off.
 | Function, twelve bench runs | all pass | 16 of 16 items; twelve runs on both netlists from four starts (gatesim 24 of 24) | pass | 12 of 12 runs BENCH PASS on RTL <!-- lanes8 --> |
 | Equivalence to synthesis and RTL | proved | pass (equiv, rtl) | pass | not run yet <!-- lanes8 --> |
 | Review faults caught | every one | 12 of 12 | pass, ECO1 fault included | not run yet <!-- lanes8 --> |
-| Mutants, all / control | at least 85% | 96.7% (29 of 30) / 20 of 20 | pass | not run yet <!-- lanes8 --> |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | pass | not run yet <!-- lanes8 --> |
+| Mutants, all / control | at least 85% | 96.7% (29 of 30) / 20 of 20 | pass | 96.7% (29 of 30) / 100% <!-- lanes8 --> |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | pass | 100% / 100% <!-- lanes8 --> |
 | Cycles per head | at most 32 (2.0: 16) | 32 | 32 | 16 <!-- lanes8 --> |
 | First beat after accept | at most 20 cycles | 20 | 20 | 16 <!-- lanes8 --> |
-| Die area | at most 25,284 um2 (1.x) | 25,283.6 um2 | 25,283.6 um2 | not run yet <!-- lanes8 --> |
-| Setup, SS / TT / FF, both modes | no violation | +5.4 / +97.2 / +146.0 ps | +6.4 / +96.3 / +146.7 ps | not run yet <!-- lanes8 --> |
+| Die area | at most 25,284 um2 (1.x) | 25,283.6 um2 | 25,283.6 um2 | 32,728.7 um2, frozen outline <!-- lanes8 --> |
+| Setup, SS / TT / FF, both modes | no violation | +5.4 / +97.2 / +146.0 ps | +6.4 / +96.3 / +146.7 ps | placed, SS: +23.8 ps (ideal clocks); routed: not run yet <!-- lanes8 --> |
 | Hold, SS / TT / FF, both modes | no violation | +14.1 / +14.1 / +8.9 ps | +14.2 / +14.2 / +8.9 ps | not run yet <!-- lanes8 --> |
 | Port register skew, SS / TT / FF | 47.15 ps | 35.2 / 28.0 / 23.6 ps | 35.2 / 28.0 / 23.6 ps | not run yet <!-- lanes8 --> |
 | Clock-pin slew at TT | at most 60 ps | 25.1 ps | 25.1 ps | not run yet <!-- lanes8 --> |
@@ -39,19 +39,21 @@ It is not yet signed off.
 | Power at TT, workload | none | 64.6 mW, 48.1 mW of it SRAM (estimate) | 64.6 mW (estimate) | not run yet <!-- lanes8 --> |
 | Cell power at TT, full / idle / sparse | none | 17.54 / 2.54 / 10.02 mW | 17.542 / 2.544 / 10.023 mW | not run yet <!-- lanes8 --> |
 | Idle; one descriptor per 64 cycles (of full) | 15%; 45% | 14.5%; 57.1%, open | 14.5%; 57.1%, open | not run yet <!-- lanes8 --> |
-| Operands held in held slots | held | held (every stage, edges, workload) | pass | not run yet <!-- lanes8 --> |
+| Operands held in held slots | held | held (every stage, edges, workload) | pass | held on RTL (edges, workload) <!-- lanes8 --> |
 | Scan shift; reset and crossing testbenches | 16 chains; pass | 16 chains (303 to 328 flops), 8 SRAMs, 0 misses; 108 of 108 runs | pass | not run yet <!-- lanes8 --> |
-| Utilization, floorplan / final | 53% | 52.99% / 57.54% | final 57.86% | not run yet <!-- lanes8 --> |
+| Utilization, floorplan / final | 53% | 52.99% / 57.54% | final 57.86% | 53.00% / not run yet <!-- lanes8 --> |
 | Flops behind clock gates | at least 90% | 95.08% | 93.68% | not run yet <!-- lanes8 --> |
 | SLVT share of cells | at most 25% | 0.32% | pass | not run yet <!-- lanes8 --> |
-| Standard cells | about 50,000 | 50,412 synthesized, 54,663 final | 55,367 placed | 82,623 synthesized, 10,069 um2 <!-- lanes8 --> |
+| Standard cells | about 50,000 | 50,412 synthesized, 54,663 final | 55,367 placed | 82,623 synthesized (freeze), 10,069 um2 <!-- lanes8 --> |
 
 The 1.0 figures come from run closing-3 (clean checkout of `ff11c30`,
 sign-off again at `1e16a19`) unless a cell names another, and the 1.1 figures
 from closing-5 (ECO1 at `a786530`, own scripts again at `7c5e004`), with
 "pass" where no figure was recorded. The 2.0 figures come from `signoff run
-signoff/eauze_das_lanes8.toml --only lock,design,bench` on RTL and from
-`make lanes8-synth` <!-- lanes8 -->. Estimates rest on the SRAM's
+signoff/eauze_das_lanes8.toml --only lock,design,bench` and `--only
+coverage,mutants` on RTL at `2e0020b`, from `make lanes8-synth`, and from the
+placement of the first full pass at `eb891d8` (runs lanes8-s1 and lanes8-p4 in
+[Runs](runs/runs.rst)) <!-- lanes8 -->. Estimates rest on the SRAM's
 typical-only Liberty.
 
 ## Closed and open
@@ -63,6 +65,12 @@ at `7c5e004`. `make signoff` still ends with an error on the partial-load
 power target, so the macro is not signed off. The records are
 [Release 1.0](runs/release_1_0.rst), [Release 1.1 (ECO1)](runs/release_1_1.rst)
 and [Runs](runs/runs.rst).
+
+Release 2.0 has its RTL frozen: the release 1.1 sources at `LANES` = 8,
+unchanged since `2e0020b`, whose netlist has 82,623 cells and 10,069.1 um2 of
+standard cells. Its outline is a core of 217.512 x 136.080 um and a die of
+226.152 x 144.720 um (32,728.7 um2), with the bank rows 40 um from the west
+core edge ([Eight-lane placement](runs/lanes8_placement.rst)).
 
 Open:
 - Partial-load power at both 1.x releases, 57.1% against 45%, bound by four
