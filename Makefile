@@ -510,9 +510,9 @@ test:
 
 # continuous integration, the levels side by side
 # Frozen levels (1.0 and ECO1): model tests, lock, design, bench and fault checks, the four-state
-# reset simulation and the crossing unit testbench. The eight-lane derivative: lock, design, bench
-# and mutants, the reset simulation at eight lanes, and the only flow run, through placement, with
-# its own floorplan checks, scan shift through every chain and the early sign-off run.
+# reset simulation and the crossing unit testbench. The eight-lane derivative: lock, design, bench,
+# coverage and mutants, the reset simulation at eight lanes, and the only flow run, through
+# placement, with its own floorplan checks, scan shift through every chain and the early sign-off run.
 ci: lanes8-source
 	@mkdir -p build/ci
 	$(MAKE) -j 2 --output-sync=target ci-frozen ci-lanes8 NUM_CORES=$(NUM_CORES)
@@ -527,7 +527,7 @@ ci-frozen:
 	$(MAKE) cdc-sim
 
 ci-lanes8:
-	signoff run signoff/$(DESIGN)_lanes8.toml --only lock,design,bench,mutants -j 4 --out build/ci/lanes8_function
+	signoff run signoff/$(DESIGN)_lanes8.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/lanes8_function
 	$(LANES8_MAKE) reset-sim
 	$(LANES8_MAKE) place
 	$(LANES8_MAKE) scan-sim

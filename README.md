@@ -112,11 +112,13 @@ ImageMagick's `convert` (for the pictures in `runs/`), GNU make and Python 3
 with pytest. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`, and run-time copies go under `build/`.
 
-CI runs `make ci` through `.ci/run`: model tests, `signoff run --only
-lock,design,bench,coverage,mutants` on 1.0 and `--only
-lock,design,bench,faults` on ECO1, the reset, crossing and scan shift
-simulations, the flow through placement with its checks and `signoff run
---early`. It passed in 704 s (`NUM_CORES=6`, clean clone of `a786530`).
+CI runs `make ci` through `.ci/run`, with the levels side by side. For 1.0
+and ECO1 it runs the model tests, `signoff run --only lock,design,bench,faults`,
+and the reset and crossing simulations. For the derivative it runs `signoff run
+--only lock,design,bench,coverage,mutants`, the reset simulation at eight
+lanes, the flow through placement with its floorplan checks, scan shift through
+every chain, and `signoff run --early` on the placed database. Only the
+derivative is placed in CI. <!-- ci-time -->
 
 `make signoff NUM_CORES=8` builds 1.0 and then ECO1 on its database through
 GDS and views, runs the own checks and the sign-off command
