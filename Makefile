@@ -23,7 +23,7 @@ SDC_FUNC := flow/eauze_das_func.sdc
 SDC_SHIFT := flow/eauze_das_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) /opt/signoff/sdc.tcl
 
-.PHONY: all lib synth synth-lanes8 floorplan place cts route eco final views signoff scan-sim reset-sim cdc-sim operand-hold \
+.PHONY: all lib synth floorplan place cts route eco final views signoff scan-sim reset-sim cdc-sim operand-hold \
   test ci clean eco1-source eco1-synth eco1-cone eco1 eco1-final eco1-picture eco1-views eco1-signoff
 
 all: place
@@ -49,7 +49,6 @@ lib:
 	  -- $(PYTHON) scripts/unpack_liberty.py $(LIB_DIR) $(KIT_LIBERTY)
 
 # synthesis at the slow corner, LVT
-# LANES = 4 came nearest the planned 50,000 cells; synth-lanes8 keeps the count of the other choice
 SYNTH_VT := L
 SYNTH_LIBS = $(call build_liberty,SS,LVT)
 SYNTH_ABC_SCRIPT := flow/abc_delay.script
@@ -69,13 +68,6 @@ synth: SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
 synth: SYNTH_REPORTS = $(BUILD)/synth/reports
 synth: lib
 	$(call synth_stage,synth)
-	@grep -E "cells$$|Chip area" $(SYNTH_REPORTS)/stat.txt | tail -2
-
-synth-lanes8: LANES = 8
-synth-lanes8: SYNTH_NETLIST = $(BUILD)/synth_lanes8/$(DESIGN).v
-synth-lanes8: SYNTH_REPORTS = $(BUILD)/synth_lanes8/reports
-synth-lanes8: lib
-	$(call synth_stage,synth-lanes8)
 	@grep -E "cells$$|Chip area" $(SYNTH_REPORTS)/stat.txt | tail -2
 
 # physical stages

@@ -120,12 +120,17 @@ lanes, the flow through placement with its floorplan checks, scan shift through
 every chain, and `signoff run --early` on the placed database. Only the
 derivative is placed in CI. <!-- ci-time -->
 
-`make signoff NUM_CORES=8` builds 1.0 and then ECO1 on its database through
-GDS and views, runs the own checks and the sign-off command
-(`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), and fails if any part
-does. From an empty `build/` it took 2 h 19 min for 1.0 and 57 minutes more
-for ECO1 (closing-5). A stage reruns only when its inputs or settings change,
-and `NUM_CORES` is one of them.
+`make signoff` builds every level through GDS and views, runs the own checks
+and the sign-off command at each (`SIGNOFF_ARGS=--record` writes
+`runs/signoff.csv`). The 1.x chain (1.0, then ECO1 on its database) runs at 8
+threads, as its databases were made, beside the derivative at 7, and their
+flat detailed routes take turns so that memory stays within the machine. The
+target fails on any failure but an own check's miss that `signoff/pending`
+lists under its key, which it prints as open with its figure (at 1.x,
+`partial_power`). From an empty `build/`, the 1.x chain alone took 2 h 19 min
+for 1.0 and 57 minutes more for ECO1 (closing-5). The whole target with the
+derivative has not been run yet. A stage reruns only when its inputs or
+settings change, and the thread count is one of them.
 
 Each release builds under its own folder:
 - Release 1.0, `build/flow/`: `make synth`, `floorplan`, `place`, `cts`,
@@ -138,11 +143,11 @@ Each release builds under its own folder:
   `lanes8-floorplan`, `lanes8-place`, `lanes8-cts`, `lanes8-route`,
   `lanes8-eco`, `lanes8-final` and `lanes8-views` build the derivative at 7
   threads (`LANES8_CORES`) from the release 1.1 copy of the sources with
-  `EAUZE_DAS_LANES` defined as 8. `signoff run signoff/eauze_das_lanes8.toml`
-  signs it off.
+  `EAUZE_DAS_LANES` defined as 8. `make lanes8-signoff` builds it through its
+  views, runs the own checks at eight lanes and `signoff run
+  signoff/eauze_das_lanes8.toml`.
 
 The own checks are `make design-targets`, `clock-targets`, `power-targets`
 (stage in `TARGETS_STAGE` or `CLOCK_TARGETS_STAGE`), `scan-sim`
 (`SCAN_SIM_STAGE=final` for the final netlist), `reset-sim`, `cdc-sim` and
-`operand-hold`. `make synth-lanes8` gives the eight-lane cell count, and
-`make test` runs the model and bench alone.
+`operand-hold`, and `make test` runs the model and bench alone.
