@@ -238,8 +238,9 @@ been added. Edges count from the accept of head N at edge 0.
        duplicated before its data arrives.
      - ``workload`` of the locked bench on the RTL at eight lanes, in the lock,
        design and bench checks of the derivative's sign-off configuration:
-       passed, 16 cycles per head, latency 16. The same run on the synthesized
-       and final netlists: not run yet.
+       passed, 16 cycles per head, latency 16. The same runs on the
+       synthesized and final netlists passed in the first full pass (gatesim
+       24 of 24, run lanes8-signoff-1).
    * - D2
      - moderate
      - Releases 1.0 and 1.1 miss the partial-load target at 57.1% for good, so
@@ -249,8 +250,12 @@ been added. Edges count from the accept of head N at edge 0.
        keep ``partial_power`` listed. ``make signoff`` reports a listed miss as
        open with its figure and fails on any other. The 1.x row never covers
        the derivative's own power targets.
-     - ``make signoff`` from a clean checkout, with the derivative's power
-       targets passing outright and the 1.x miss printed as open: not run yet.
+     - The derivative's power targets passed outright in its first full pass
+       (idle 8.5%, one descriptor per 64 cycles 31.5%, run lanes8-signoff-1).
+       ``scripts/listed_miss.py`` passes a 1.x power miss only where
+       ``partial_power`` is listed and the log ends exactly as listed, and was
+       seen to fail on an unlisted key and on another failure line. ``make
+       signoff`` from a clean checkout: not run yet.
    * - D3
      - moderate
      - The ECO1 database is not bit-repeatable (runs closing-5 and eco1-rec
@@ -284,8 +289,11 @@ been added. Edges count from the accept of head N at edge 0.
        reroute (about 75 minutes) is budgeted, and the changed-nets method is
        used only where the edits fit it.
      - Run record of the first full pass with stage times and peak memory
-       (``runs/lanes8_first_pass.rst``). The clean ``make signoff`` within 6
-       hours: not run yet.
+       (``runs/lanes8_first_pass.rst``): detailed routing peaked at 21.5 GB in
+       the route stage and 22.7 GB in the ECO stage, against 16.1 and 16.6 GB
+       for 1.0, so two routes together stay under 44 GB. ``make signoff``
+       still lets them take turns. The ECO stage routed every net again (54
+       minutes). The clean ``make signoff`` within 6 hours: not run yet.
    * - D5
      - moderate
      - ``make ci`` took 704 s at release 1.1. Placing the derivative adds about

@@ -6,49 +6,51 @@ Every run that decided something, in order. Slack in ps at SS (setup) and FF
 Overflow is the global route's after placement. Area is the synthesized
 standard-cell area, and the SRAMs add 5,618 um2 of outline.
 
-========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
-Run       Commit   Stage reached     SS WNS   SS TNS    FF hold  Overflow DRC   Cells, area         Record
-========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
-synth-8   ede153e  synthesis         \-       \-        \-       \-       \-    97,214, 11,523 um2  `trial_synthesis.rst`_
-synth-4   ede153e  synthesis         \-       \-        \-       \-       \-    59,151, 7,153 um2   `trial_synthesis.rst`_
-place-1   ede153e  placement         -111.9   -2944.7   -13.7    0        \-    59,151, 7,153 um2   `place_timing.rst`_
-place-2   none     placement         -25.6    -80.7     -16.5    0        \-    50,743              `place_timing.rst`_
-place-3   none     placement         -156.1   -1205.3   -13.3    \-       \-    55,017              `place_timing.rst`_
-place-4   b0fb1f8  placement, scan   -45.8    -70.0     -14.2    \-       \-    50,228, 6,318 um2   `place_timing.rst`_
-place-5   8b58e44  placement, scan   +7.5     0.0       -14.2    \-       \-    50,228, 6,318 um2   `place_timing.rst`_
-place-6   8b58e44  placement, scan   +7.5     0.0       -14.2    0        \-    50,228, 6,318 um2   `place_trial.rst`_
-route-1   52438fd  detailed route    +4.2     0.0       +5.0     0        0     59,176 after tree   `route_trial.rst`_
-signoff-0 52b23d2  whole sign-off    +12.7    0.0       -8.4     \-       188   route-1 layout      `signoff_trial.rst`_
-route-2   164996c  detailed route    +14.4    0.0       -19.9    0        0     13,035 um2 placed   `route_2.rst`_
-signoff-2 164996c  whole sign-off    +10.3    0.0       -19.9    \-       12    route-2 layout      `route_2.rst`_
-eco-1     187686e  ECO, full reroute +0.3     0.0       -8.7     \-       0     54,399 cells        `route_2.rst`_
-signoff-1 187686e  whole sign-off    +0.27    0.0       -8.74    \-       0     eco-1 layout        `signoff_1.rst`_
-eco-2     none     ECO trial         -16.2    -17.1     +3.5     \-       0     +3,146 cells        `route_2.rst`_
-eco-t     none     ECO trial         \-       \-        \-       \-       \-     route-2 database    `eco_routing.rst`_
-cts-3..11 none     clock tree        +0.5     0.0       -45.2    \-       \-    nine trials         `port_skew.rst`_
-closing-1 c41e933  detailed route    +1.4     0.0       -1.7     0        0     54,699 cells        `eco_routing.rst`_
-closing-1 a8eda1a  whole sign-off    +8.2     0.0       -0.19    \-       0     54,750 cells        `closing_1.rst`_
-closing-2 e1c5c98  routing stage     -38.9    -738.8    -0.8     0        \-    50,412 synthesized  `closing_2.rst`_
-closing-3 ff11c30  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `closing_3.rst`_
-closing-3 1e16a19  sign-off again    +5.4     0.0       +8.9     \-       0     closing-3 layout    `closing_3.rst`_
-release-1 1e16a19  sign-off release  +5.4     0.0       +8.9     \-       0     closing-3 layout    `closing_3.rst`_
-closing-4 1e16a19  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `closing_3.rst`_
-eco1-t1   none     ECO1 route trial  \-       \-        \-       \-       \-    1.0 final database  `eco1.rst`_
-eco1-t2   none     ECO1 route trial  \-       \-        \-       \-       \-    1.0 final database  `eco1.rst`_
-eco1-dev  3c10a71  ECO1 sign-off     +5.4     0.0       +8.9     \-       4     +722 cells          `eco1.rst`_
-eco1-rec  a55b0bb  ECO1 sign-off     +6.4     0.0       +8.9     \-       0     +704 cells          `eco1.rst`_
-closing-5 1e956d6  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `eco1.rst`_
-closing-5 a786530  ECO1 sign-off     +6.4     0.0       +8.9     \-       0     +704 cells          `eco1.rst`_
-release-2 a786530  ECO1 release      +6.4     0.0       +8.9     \-       0     closing-5 ECO1      `eco1.rst`_
-closing-5 7c5e004  both sign-offs    +6.4     0.0       +8.9     \-       0     closing-5 layouts   `eco1.rst`_
-lanes8-s1 2e0020b  synthesis         \-       \-        \-       \-       \-    82,623, 10,069 um2  `lanes8_synthesis.rst`_
-lanes8-p1 2e0020b  placement, scan   -54.6    -221.9    -11.8    0        \-    82,623, 10,069 um2  `lanes8_placement.rst`_
-lanes8-d7 none     placement, scan   -50.8    -238.9    -12.1    \-       \-    density 0.70        `lanes8_placement.rst`_
-lanes8-d8 none     placement, scan   -87.3    -495.2    -10.8    \-       \-    density 0.80        `lanes8_placement.rst`_
-lanes8-w5 none     placement, scan   +20.1    0.0       -13.6    0        \-    west band 50.652 um `lanes8_placement.rst`_
-lanes8-w4 none     placement, scan   +23.8    0.0       -14.1    0        \-    west band 40 um     `lanes8_placement.rst`_
-lanes8-p4 eb891d8  placement, scan   +23.8    0.0       -14.1    0        \-    82,623, 10,069 um2  `lanes8_placement.rst`_
-========= ======== ================= ======== ========= ======== ======== ===== =================== ===========================
+================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
+Run              Commit   Stage reached     SS WNS   SS TNS    FF hold  Overflow DRC   Cells, area         Record
+================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
+synth-8          ede153e  synthesis         \-       \-        \-       \-       \-    97,214, 11,523 um2  `trial_synthesis.rst`_
+synth-4          ede153e  synthesis         \-       \-        \-       \-       \-    59,151, 7,153 um2   `trial_synthesis.rst`_
+place-1          ede153e  placement         -111.9   -2944.7   -13.7    0        \-    59,151, 7,153 um2   `place_timing.rst`_
+place-2          none     placement         -25.6    -80.7     -16.5    0        \-    50,743              `place_timing.rst`_
+place-3          none     placement         -156.1   -1205.3   -13.3    \-       \-    55,017              `place_timing.rst`_
+place-4          b0fb1f8  placement, scan   -45.8    -70.0     -14.2    \-       \-    50,228, 6,318 um2   `place_timing.rst`_
+place-5          8b58e44  placement, scan   +7.5     0.0       -14.2    \-       \-    50,228, 6,318 um2   `place_timing.rst`_
+place-6          8b58e44  placement, scan   +7.5     0.0       -14.2    0        \-    50,228, 6,318 um2   `place_trial.rst`_
+route-1          52438fd  detailed route    +4.2     0.0       +5.0     0        0     59,176 after tree   `route_trial.rst`_
+signoff-0        52b23d2  whole sign-off    +12.7    0.0       -8.4     \-       188   route-1 layout      `signoff_trial.rst`_
+route-2          164996c  detailed route    +14.4    0.0       -19.9    0        0     13,035 um2 placed   `route_2.rst`_
+signoff-2        164996c  whole sign-off    +10.3    0.0       -19.9    \-       12    route-2 layout      `route_2.rst`_
+eco-1            187686e  ECO, full reroute +0.3     0.0       -8.7     \-       0     54,399 cells        `route_2.rst`_
+signoff-1        187686e  whole sign-off    +0.27    0.0       -8.74    \-       0     eco-1 layout        `signoff_1.rst`_
+eco-2            none     ECO trial         -16.2    -17.1     +3.5     \-       0     +3,146 cells        `route_2.rst`_
+eco-t            none     ECO trial         \-       \-        \-       \-       \-     route-2 database    `eco_routing.rst`_
+cts-3..11        none     clock tree        +0.5     0.0       -45.2    \-       \-    nine trials         `port_skew.rst`_
+closing-1        c41e933  detailed route    +1.4     0.0       -1.7     0        0     54,699 cells        `eco_routing.rst`_
+closing-1        a8eda1a  whole sign-off    +8.2     0.0       -0.19    \-       0     54,750 cells        `closing_1.rst`_
+closing-2        e1c5c98  routing stage     -38.9    -738.8    -0.8     0        \-    50,412 synthesized  `closing_2.rst`_
+closing-3        ff11c30  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `closing_3.rst`_
+closing-3        1e16a19  sign-off again    +5.4     0.0       +8.9     \-       0     closing-3 layout    `closing_3.rst`_
+release-1        1e16a19  sign-off release  +5.4     0.0       +8.9     \-       0     closing-3 layout    `closing_3.rst`_
+closing-4        1e16a19  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `closing_3.rst`_
+eco1-t1          none     ECO1 route trial  \-       \-        \-       \-       \-    1.0 final database  `eco1.rst`_
+eco1-t2          none     ECO1 route trial  \-       \-        \-       \-       \-    1.0 final database  `eco1.rst`_
+eco1-dev         3c10a71  ECO1 sign-off     +5.4     0.0       +8.9     \-       4     +722 cells          `eco1.rst`_
+eco1-rec         a55b0bb  ECO1 sign-off     +6.4     0.0       +8.9     \-       0     +704 cells          `eco1.rst`_
+closing-5        1e956d6  whole sign-off    +5.4     0.0       +8.9     0        0     54,663 cells        `eco1.rst`_
+closing-5        a786530  ECO1 sign-off     +6.4     0.0       +8.9     \-       0     +704 cells          `eco1.rst`_
+release-2        a786530  ECO1 release      +6.4     0.0       +8.9     \-       0     closing-5 ECO1      `eco1.rst`_
+closing-5        7c5e004  both sign-offs    +6.4     0.0       +8.9     \-       0     closing-5 layouts   `eco1.rst`_
+lanes8-synth-1   2e0020b  synthesis         \-       \-        \-       \-       \-    82,623, 10,069 um2  `lanes8_synthesis.rst`_
+lanes8-place-1   2e0020b  placement, scan   -54.6    -221.9    -11.8    0        \-    82,623, 10,069 um2  `lanes8_placement.rst`_
+lanes8-place-d70 none     placement, scan   -50.8    -238.9    -12.1    \-       \-    density 0.70        `lanes8_placement.rst`_
+lanes8-place-d80 none     placement, scan   -87.3    -495.2    -10.8    \-       \-    density 0.80        `lanes8_placement.rst`_
+lanes8-place-w50 none     placement, scan   +20.1    0.0       -13.6    0        \-    west band 50.652 um `lanes8_placement.rst`_
+lanes8-place-w40 none     placement, scan   +23.8    0.0       -14.1    0        \-    west band 40 um     `lanes8_placement.rst`_
+lanes8-place-4   eb891d8  placement, scan   +23.8    0.0       -14.1    0        \-    82,623, 10,069 um2  `lanes8_placement.rst`_
+lanes8-pass-1    eb891d8  first full pass   +12.0    0.0       +5.5     0        0     86,624 cells        `lanes8_first_pass.rst`_
+lanes8-signoff-1 1b0f5df  whole sign-off    +25.0    0.0       -2.1     \-       0     86,624 cells        `lanes8_first_pass.rst`_
+================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
 route-2 and eco-1, sign-off's for the sign-off runs, whose worst setup is over
@@ -67,6 +69,7 @@ stopped at filler placement before writing its database.
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _lanes8_synthesis.rst: lanes8_synthesis.rst
 .. _lanes8_placement.rst: lanes8_placement.rst
+.. _lanes8_first_pass.rst: lanes8_first_pass.rst
 .. _place_timing.rst: place_timing.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst

@@ -20,40 +20,39 @@ It is not yet signed off.
 
 | Target | Goal | 1.0 | 1.1 | 2.0 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks; `--release` 29 (closing-3 at `1e16a19`, closing-4, closing-5) | PASS, 29 checks; `--release` 30 (release-2) | not run yet <!-- lanes8 --> |
-| Function, twelve bench runs | all pass | 16 of 16 items; twelve runs on both netlists from four starts (gatesim 24 of 24) | pass | 12 of 12 runs BENCH PASS on RTL <!-- lanes8 --> |
-| Equivalence to synthesis and RTL | proved | pass (equiv, rtl) | pass | not run yet <!-- lanes8 --> |
-| Review faults caught | every one | 12 of 12 | pass, ECO1 fault included | not run yet <!-- lanes8 --> |
-| Mutants, all / control | at least 85% | 96.7% (29 of 30) / 20 of 20 | pass | 96.7% (29 of 30) / 100% <!-- lanes8 --> |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | pass | 100% / 100% <!-- lanes8 --> |
-| Cycles per head | at most 32 (2.0: 16) | 32 | 32 | 16 <!-- lanes8 --> |
-| First beat after accept | at most 20 cycles | 20 | 20 | 16 <!-- lanes8 --> |
-| Die area | at most 25,284 um2 (1.x) | 25,283.6 um2 | 25,283.6 um2 | 32,728.7 um2, frozen outline <!-- lanes8 --> |
-| Setup, SS / TT / FF, both modes | no violation | +5.4 / +97.2 / +146.0 ps | +6.4 / +96.3 / +146.7 ps | placed, SS: +23.8 ps (ideal clocks); routed: not run yet <!-- lanes8 --> |
-| Hold, SS / TT / FF, both modes | no violation | +14.1 / +14.1 / +8.9 ps | +14.2 / +14.2 / +8.9 ps | not run yet <!-- lanes8 --> |
-| Port register skew, SS / TT / FF | 47.15 ps | 35.2 / 28.0 / 23.6 ps | 35.2 / 28.0 / 23.6 ps | not run yet <!-- lanes8 --> |
-| Clock-pin slew at TT | at most 60 ps | 25.1 ps | 25.1 ps | not run yet <!-- lanes8 --> |
-| Slew and capacitance | Liberty limits | 0 pins over | pass | not run yet <!-- lanes8 --> |
-| DRC, LVS, router, antennas | clean | pass (258 rules); 0 shorts, 0 of 55,685 nets open; 0 and 0 | pass; 0 and 0 | not run yet <!-- lanes8 --> |
-| Static IR drop, VDD / VSS | at most 3% | 0.63% / 0.79% (estimate) | 0.63% / 0.79% (estimate) | not run yet <!-- lanes8 --> |
-| Power at TT, workload | none | 64.6 mW, 48.1 mW of it SRAM (estimate) | 64.6 mW (estimate) | not run yet <!-- lanes8 --> |
-| Cell power at TT, full / idle / sparse | none | 17.54 / 2.54 / 10.02 mW | 17.542 / 2.544 / 10.023 mW | not run yet <!-- lanes8 --> |
-| Idle; one descriptor per 64 cycles (of full) | 15%; 45% | 14.5%; 57.1%, open | 14.5%; 57.1%, open | not run yet <!-- lanes8 --> |
-| Operands held in held slots | held | held (every stage, edges, workload) | pass | held on RTL (edges, workload) <!-- lanes8 --> |
-| Scan shift; reset and crossing testbenches | 16 chains; pass | 16 chains (303 to 328 flops), 8 SRAMs, 0 misses; 108 of 108 runs | pass | not run yet <!-- lanes8 --> |
-| Utilization, floorplan / final | 53% | 52.99% / 57.54% | final 57.86% | 53.00% / not run yet <!-- lanes8 --> |
-| Flops behind clock gates | at least 90% | 95.08% | 93.68% | not run yet <!-- lanes8 --> |
-| SLVT share of cells | at most 25% | 0.32% | pass | not run yet <!-- lanes8 --> |
-| Standard cells | about 50,000 | 50,412 synthesized, 54,663 final | 55,367 placed | 82,623 synthesized (freeze), 10,069 um2 <!-- lanes8 --> |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks; `--release` 29 (closing-3 at `1e16a19`, closing-4, closing-5) | PASS, 29 checks; `--release` 30 (release-2) | FAIL, 26 checks pass; failed: lock, slack (FF hold -2.1 ps) |
+| Function, twelve bench runs | all pass | 16 of 16 items; twelve runs on both netlists from four starts (gatesim 24 of 24) | pass | 16 of 16 items; gatesim 24 of 24 |
+| Equivalence to synthesis and RTL | proved | pass (equiv, rtl) | pass | pass (equiv, rtl) |
+| Review faults caught | every one | 12 of 12 | pass, ECO1 fault included | none listed for this level |
+| Mutants, all / control | at least 85% | 96.7% (29 of 30) / 20 of 20 | pass | 96.7% (29 of 30) / 100% |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | pass | 100% / 100% |
+| Cycles per head | at most 32 (2.0: 16) | 32 | 32 | 16 |
+| First beat after accept | at most 20 cycles | 20 | 20 | 16 |
+| Die area | at most 25,284 um2 (1.x) | 25,283.6 um2 | 25,283.6 um2 | 32,728.7 um2, frozen outline |
+| Setup, SS / TT / FF, both modes | no violation | +5.4 / +97.2 / +146.0 ps | +6.4 / +96.3 / +146.7 ps | +25.0 / +106.8 / +149.2 ps |
+| Hold, SS / TT / FF, both modes | no violation | +14.1 / +14.1 / +8.9 ps | +14.2 / +14.2 / +8.9 ps | +14.9 / +7.9 / -2.1 ps, open |
+| Port register skew, SS / TT / FF | 47.15 ps | 35.2 / 28.0 / 23.6 ps | 35.2 / 28.0 / 23.6 ps | 25.1 / 23.2 / 21.5 ps |
+| Clock-pin slew at TT | at most 60 ps | 25.1 ps | 25.1 ps | 25.8 ps |
+| Slew and capacitance | Liberty limits | 0 pins over | pass | 0 pins over |
+| DRC, LVS, router, antennas | clean | pass (258 rules); 0 shorts, 0 of 55,685 nets open; 0 and 0 | pass; 0 and 0 | pass (258 rules); 0 shorts, 0 of 87,646 nets open; 0 and 0 |
+| Static IR drop, VDD / VSS | at most 3% | 0.63% / 0.79% (estimate) | 0.63% / 0.79% (estimate) | 0.75% / 1.23% (estimate) |
+| Power at TT, workload | none | 64.6 mW, 48.1 mW of it SRAM (estimate) | 64.6 mW (estimate) | 71.5 mW, 48.0 mW of it SRAM (estimate) |
+| Cell power at TT, full / idle / sparse | none | 17.54 / 2.54 / 10.02 mW | 17.542 / 2.544 / 10.023 mW | 30.076 / 2.570 / 9.460 mW |
+| Idle; one descriptor per 64 cycles (of full) | 15%; 45% | 14.5%; 57.1%, open | 14.5%; 57.1%, open | 8.5%; 31.5% |
+| Operands held in held slots | held | held (every stage, edges, workload) | pass | held (edges, workload) |
+| Scan shift; reset and crossing testbenches | 16 chains; pass | 16 chains (303 to 328 flops), 8 SRAMs, 0 misses; 108 of 108 runs | pass | 16 chains (303 to 411 flops), 8 SRAMs, 0 misses; reset pass |
+| Utilization, floorplan / final | 53% | 52.99% / 57.54% | final 57.86% | 53.00% / 56.82% |
+| Flops behind clock gates | at least 90% | 95.08% | 93.68% | 96.03% |
+| SLVT share of cells | at most 25% | 0.32% | pass | 0.52% |
+| Standard cells | about 50,000 | 50,412 synthesized, 54,663 final | 55,367 placed | 82,623 synthesized (freeze), 10,069 um2; 86,624 final |
 
 The 1.0 figures come from run closing-3 (clean checkout of `ff11c30`,
 sign-off again at `1e16a19`) unless a cell names another, and the 1.1 figures
 from closing-5 (ECO1 at `a786530`, own scripts again at `7c5e004`), with
-"pass" where no figure was recorded. The 2.0 figures come from `signoff run
-signoff/eauze_das_lanes8.toml --only lock,design,bench` and `--only
-coverage,mutants` on RTL at `2e0020b`, from `make lanes8-synth`, and from the
-placement of the first full pass at `eb891d8` (runs lanes8-s1 and lanes8-p4 in
-[Runs](runs/runs.rst)) <!-- lanes8 -->. Estimates rest on the SRAM's
+"pass" where no figure was recorded. The 2.0 figures come from run lanes8-signoff-1 (`make lanes8-signoff
+SIGNOFF_ARGS=--record` at `1b0f5df` on the first full pass of the flow of
+`eb891d8`, [Eight-lane first full pass](runs/lanes8_first_pass.rst)), with
+coverage and mutants also from `2e0020b`. Estimates rest on the SRAM's
 typical-only Liberty.
 
 ## Closed and open
@@ -61,8 +60,9 @@ typical-only Liberty.
 Release 1.0 is commit `1e16a19` (RTL frozen at `52438fd`, changed once at
 `31be1fa`) and passed every check of the sign-off command in closing-3 and
 closing-4. Release 1.1 is commit `a786530` and passed in closing-5 and again
-at `7c5e004`. `make signoff` still ends with an error on the partial-load
-power target, so the macro is not signed off. The records are
+at `7c5e004`. Both miss the partial-load power target, which four lanes
+cannot meet, so they are not signed off; `make signoff` prints that miss as
+open (`partial_power`) and fails on any other failure. The records are
 [Release 1.0](runs/release_1_0.rst), [Release 1.1 (ECO1)](runs/release_1_1.rst)
 and [Runs](runs/runs.rst).
 
@@ -70,7 +70,10 @@ Release 2.0 has its RTL frozen: the release 1.1 sources at `LANES` = 8,
 unchanged since `2e0020b`, whose netlist has 82,623 cells and 10,069.1 um2 of
 standard cells. Its outline is a core of 217.512 x 136.080 um and a die of
 226.152 x 144.720 um (32,728.7 um2), with the bank rows 40 um from the west
-core edge ([Eight-lane placement](runs/lanes8_placement.rst)).
+core edge ([Eight-lane placement](runs/lanes8_placement.rst)). Its first full
+pass (lanes8-signoff-1) gave `SIGNOFF FAIL eauze_das_lanes8 (not signed off):
+26 passed; failed: lock, slack`, and every own script passed, the power
+targets outright (idle 8.5%, one descriptor per 64 cycles 31.5% of full load).
 
 Open:
 - Partial-load power at both 1.x releases, 57.1% against 45%, bound by four
@@ -82,10 +85,14 @@ Open:
   for it ("the lock can't be left open"), so it has none, and sign-off of 1.0
   and 1.1 fails on lock in this working folder while a clean checkout, which
   has no locked folder beside it, reads lock as not applicable.
-- The derivative `eauze_das_lanes8` is open in whole (row
-  `eauze_das_lanes8:*`).
-- No `make signoff` from an empty `build/` has built both 1.x levels at one
-  commit.
+- Release 2.0 misses hold at FF by 2.1 ps on one input path (`desc_valid`
+  to `u_intake.desc_ready_reg`, both modes), where the flow's ECO stage read
+  +5.5 ps (`eauze_das_lanes8:slack:hold/func/FF` and `.../shift/FF` in
+  `signoff/pending`). Its `--release` run and faults are not run yet.
+- No `make signoff` from an empty `build/` has built the levels side by side
+  at one commit. After this work's shared edits, the 1.0 netlist, floorplan
+  and final database and the ECO1 netlist and placement kept their closing-5
+  checksums in the working build, with every later stage up to date.
 
 ## Known weaknesses
 
@@ -102,6 +109,12 @@ The release records give each in full.
 - Chains stitched by leaf carry more wire than chains stitched by location.
 - Equivalence holds `scan_en` and `test_mode` at 0.
 - Until `dc27169` the bench held both reset ports low from the start.
+- At 2.0 the ECO stage routes every net again (47 minutes of detailed
+  routing), and its extraction reads an input path's hold 7.6 ps better than
+  sign-off.
+- An eight-lane RTL change in a shared file moves the 1.0 netlist's checksum
+  even when `LANES` switches it off, because ABC maps a netlist in a different
+  order.
 
 ## Building and testing
 
