@@ -483,8 +483,10 @@ The targets stay as they are, at most 45% at partial load and at most 15% at
 idle. At the idle limit the bound is 36.25%, and it reaches 45% only at an idle
 ratio of 26.7%, so the partial-load target fits this rate. The partial-load
 target is claimed at this level, while releases 1.0 and 1.1 keep their miss
-listed with its figure. The derivative has no final database yet, so its power
-has not been measured.
+listed with its figure. On the derivative's first final database, standard
+cells at TT take 30.08 mW at full load, 2.57 mW at idle (8.5%) and 9.46 mW at
+one descriptor per 64 cycles (31.5%), within both targets (run
+lanes8-signoff-1).
 
 Size and outline
 ~~~~~~~~~~~~~~~~
