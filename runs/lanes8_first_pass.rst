@@ -43,6 +43,36 @@ routed every net again rather than the changed ones alone::
   eco: 70 cells added or resized, touching 140 nets; 87369 nets routed again
   eco: after, setup 12.0 ps at ss, hold 14.9 ps at ss and 5.5 ps at ff, 1 flavour changes, 0 slew or capacitance violations, 0 routing violations, 0 antenna violations
 
+Worst slack by class
+--------------------
+
+The same classes as at placement, on the final database with the final
+stage's own SPEF at SS (``find_timing_paths`` per class, propagated clocks):
+
+========================================== ================ ================
+Endpoints (SS, ps)                         lanes8-place-4   lanes8-pass-1
+========================================== ================ ================
+SRAM read and corner router, current map   +176.6           +172.2
+SRAM read and corner router, history map   +164.2           +47.2
+row stage, current / history map           +39.3 / +52.2    +37.6 / +49.6
+row stage, current map (row_even)          +104.6           +81.8
+column stage, current / history map        +121.3 / +125.0  +91.0 / +103.5
+fuse weight products, current / history    +74.2 / +79.6    +57.3 / +74.1
+fuse accumulators                          +78.3            +50.2
+result FIFO entries                        +161.8           +132.8
+descriptor input register (in_data)        +232.3           +12.0
+address generation                         +118.3           +80.3
+warp                                       +80.5            +43.0
+SRAM inputs                                \-               +262.1
+========================================== ================ ================
+
+The descriptor input path (``desc_data[56]`` to ``u_intake.in_data[56]``) is
+the worst class on the final database at +12.0 ps on the stage's own
+extraction, against +232.3 ps at placement on ideal clocks. The sign-off
+command reads the same path at +25.0 ps with its own port driver and load. The
+history router's margin fell from +164.2 ps to +47.2 ps. Neither path was
+examined further in this pass.
+
 Own checks on the final database
 --------------------------------
 
@@ -120,3 +150,27 @@ with their figure. The setup margin at SS (+25.0 ps) is larger than release
 Not run in this pass: the faults of release 1.x on the derivative's sources
 (its configuration lists none), the ``--release`` run, and a ``make signoff``
 from a clean checkout with both chains side by side.
+
+Releases 1.0 and 1.1 after the shared edits
+-------------------------------------------
+
+The derivative changed two files that release 1.0 builds from: ``eauze_das``
+takes its lane count from ``EAUZE_DAS_LANES``, and ``flow/floorplan.tcl``
+reads a level's outline and bank row settings. In the working build at eight
+threads, ``make final NUM_CORES=8`` and ``make eco1-final NUM_CORES=8`` at
+commit eb891d8 ran synthesis and the floorplan again, found their outputs
+unchanged and every later stage up to date:
+
+=============================== ======================================================================
+File                            SHA-256
+=============================== ======================================================================
+1.0 synthesized netlist         ``72eaf1b5c1ddba4d63776458ad536d069670f0055348ed1eaa4e726334df617d``
+1.0 floorplan database          ``1e6527837d066b0e8797cb5384f8e750408ccd092de5d776f8cf79360d3ce004``
+1.0 final database              ``1d04334f5163840d346d60d3978669bbf41dfe1444dc69be2a145b033e5e0bee``
+ECO1 synthesized netlist        ``f8a4838b5ca5dcbcf51d1633d6a0edfb47c544f5bbf88dc03ee75326bf15ccc3``
+ECO1 placement                  ``6d1e8cf2be43ad24dc68a0d42c76dbdade8470ade4111635ea404d5541d0a09c``
+=============================== ======================================================================
+
+These equal the checksums of closing-5, and ``runs/signoff.csv`` keeps the
+rows of both levels unchanged. A rebuild of both chains from a clean checkout
+was not part of this pass.
