@@ -323,7 +323,8 @@ eco1-views: eco1-final
 
 # the whole sign-off from a clean checkout: the release 1.x chain (1.0, then ECO1 on its database) at
 # 8 threads, as its databases were made, beside the eight-lane derivative at LANES8_CORES. Their
-# detailed routes take turns, since two flat routes at once would pass the machine's memory. Every
+# detailed routes (16 and 23 GB at their peaks) take turns, which keeps a route and the other chain's
+# sign-off runs well inside the machine's 48 GB. Every
 # part runs even when an earlier one fails, and the target fails on any failure but an own check's
 # miss that signoff/pending lists under its key; the command's own verdict OPEN counts as open too.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
