@@ -174,3 +174,22 @@ ECO1 placement                  ``6d1e8cf2be43ad24dc68a0d42c76dbdade8470ade41116
 These equal the checksums of closing-5, and ``runs/signoff.csv`` keeps the
 rows of both levels unchanged. A rebuild of both chains from a clean checkout
 was not part of this pass.
+
+Both chains in one make signoff
+-------------------------------
+
+``make signoff NUM_CORES=8`` in the working folder at commit ade0541 (run
+signoff-all-1), with every stage of the three levels up to date, ran the 1.x
+chain beside the derivative and took 50 min 7 s::
+
+  OPEN partial_power (listed): 57.1% of full-load standard-cell power at one descriptor per 64 cycles ...
+  SIGNOFF FAIL eauze_das_lanes8 (not signed off): 27 passed; failed: lock; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL eauze_das (not signed off): 29 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF FAIL eauze_das_eco1 (not signed off): 30 passed; failed: lock; not applicable: antenna, rebuilt, levels
+
+The 1.x power miss was printed as open at both 1.x levels, and every other own
+script passed at all three. Each sign-off failed only on lock, which stops on
+the locked folder's two pending lists beside this working folder, and the
+target therefore failed. The derivative's record check passed on the rows of
+lanes8-signoff-1. Not run: ``make signoff`` from a clean checkout, which would
+build all three levels side by side.

@@ -50,6 +50,7 @@ lanes8-place-w40 none     placement, scan   +23.8    0.0       -14.1    0       
 lanes8-place-4   eb891d8  placement, scan   +23.8    0.0       -14.1    0        \-    82,623, 10,069 um2  `lanes8_placement.rst`_
 lanes8-pass-1    eb891d8  first full pass   +12.0    0.0       +5.5     0        0     86,624 cells        `lanes8_first_pass.rst`_
 lanes8-signoff-1 1b0f5df  whole sign-off    +25.0    0.0       -2.1     \-       0     86,624 cells        `lanes8_first_pass.rst`_
+signoff-all-1    ade0541  three sign-offs   +25.0    0.0       -2.1     \-       0     2.0 figures shown   `lanes8_first_pass.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for

@@ -74,6 +74,9 @@ core edge ([Eight-lane placement](runs/lanes8_placement.rst)). Its first full
 pass (lanes8-signoff-1) gave `SIGNOFF FAIL eauze_das_lanes8 (not signed off):
 26 passed; failed: lock, slack`, and every own script passed, the power
 targets outright (idle 8.5%, one descriptor per 64 cycles 31.5% of full load).
+With the hold miss listed, `make signoff` at `ade0541` (signoff-all-1) gave
+the three levels 27, 29 and 30 passed checks, each failing only on lock, with
+the derivative's slack open and the 1.x power miss printed as open.
 
 Open:
 - Partial-load power at both 1.x releases, 57.1% against 45%, bound by four
@@ -143,8 +146,9 @@ flat detailed routes take turns so that memory stays within the machine. The
 target fails on any failure but an own check's miss that `signoff/pending`
 lists under its key, which it prints as open with its figure (at 1.x,
 `partial_power`). From an empty `build/`, the 1.x chain alone took 2 h 19 min
-for 1.0 and 57 minutes more for ECO1 (closing-5). The whole target with the
-derivative has not been run yet. A stage reruns only when its inputs or
+for 1.0 and 57 minutes more for ECO1 (closing-5). With every stage of the
+three levels up to date it took 50 minutes in the working folder
+(signoff-all-1); from an empty `build/` it has not been run yet. A stage reruns only when its inputs or
 settings change, and the thread count is one of them.
 
 Each release builds under its own folder:
