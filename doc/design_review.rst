@@ -255,7 +255,9 @@ been added. Edges count from the accept of head N at edge 0.
        ``scripts/listed_miss.py`` passes a 1.x power miss only where
        ``partial_power`` is listed and the log ends exactly as listed, and was
        seen to fail on an unlisted key and on another failure line. ``make
-       signoff`` from a clean checkout: not run yet.
+       signoff`` with every stage up to date (run signoff-all-1) printed the
+       1.x miss as open at both 1.x levels. From a clean checkout: not run
+       yet.
    * - D3
      - moderate
      - The ECO1 database is not bit-repeatable (runs closing-5 and eco1-rec
