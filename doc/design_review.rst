@@ -306,8 +306,8 @@ been added. Edges count from the accept of head N at edge 0.
        design, bench and fault checks, and the derivative adds mutants once its
        bench passes and coverage from its freeze. The levels run side by side.
      - ``make ci`` time measured in a clean clone and recorded in the README:
-       921 s at commit ac25fed through ``.ci/run``, with the derivative's clock
-       tree stage running beside it at 7 threads.
+       895 s at commit 259fe10 through ``.ci/run`` with nothing else running,
+       and 921 s at ac25fed with the derivative's clock tree stage beside it.
    * - D6
      - minor
      - A 32,300 um2 core at 1.6 to 1 is 227.3 x 142.1 um, a die of 35,560 um2

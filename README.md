@@ -134,9 +134,9 @@ and the reset and crossing simulations. For the derivative it runs `signoff run
 --only lock,design,bench,coverage,mutants`, the reset simulation at eight
 lanes, the flow through placement with its floorplan checks, scan shift through
 every chain, and `signoff run --early` on the placed database. Only the
-derivative is placed in CI. It passed in 921 s (`.ci/run` in a clean clone of
-`ac25fed` with an empty HOME, `NUM_CORES=8`, while the derivative's clock
-tree stage ran beside it at 7 threads).
+derivative is placed in CI. It passed in 895 s (`.ci/run` in a clean clone of
+`259fe10` with an empty HOME, `NUM_CORES=8`, nothing else running), and in
+921 s at `ac25fed` with the derivative's clock tree stage beside it.
 
 `make signoff` builds every level through GDS and views, runs the own checks
 and the sign-off command at each (`SIGNOFF_ARGS=--record` writes
