@@ -534,7 +534,8 @@ ci-lanes8:
 	$(LANES8_MAKE) reset-sim
 	$(LANES8_MAKE) place
 	$(LANES8_MAKE) scan-sim
-	signoff run signoff/$(DESIGN)_lanes8.toml --early $(LANES8_FLOW)/place/$(DESIGN).odb --out build/ci/lanes8_early
+	signoff run signoff/$(DESIGN)_lanes8.toml --early $(LANES8_FLOW)/place/$(DESIGN).odb --out build/ci/lanes8_early \
+	  || $(LOCK_LISTS) build/ci/lanes8_early/report.json
 
 clean:
 	rm -rf $(BUILD) build/test

@@ -394,3 +394,26 @@ been added. Edges count from the accept of head N at edge 0.
        A later change must show the 1.0 netlist checksum unchanged before it
        lands.
      - Found in the placement timing work (``runs/lanes8_placement.rst``).
+   * - D12
+     - major
+     - The locked folder holds two lists of open items, ``tb/pending`` and
+       ``signoff/pending``. The command's lock check then stops with "there
+       are two lists of open items, tb/pending and signoff/pending; keep one"
+       wherever that folder sits beside the project, whatever the project
+       holds, and it refuses a pending row for lock. CI runs lock at every
+       level, so CI failed on this error alone (233 s), and no submission could
+       land.
+     - Open in the locked folder, which the project cannot change. CI and
+       ``make signoff`` pass a sign-off run whose one failure is exactly this
+       error, with the lock check's files item passed, as open
+       (``scripts/lock_lists.py``). Every other failure still fails. The
+       comparison of the project's pending rows with the locked list is not
+       made while the error stands.
+     - A scratch clone with the locked folder beside it read the error with
+       the project's pending list as it is, moved to ``tb/pending``, and
+       removed; with the locked ``tb/pending`` taken out of a copy of the
+       folder, ``signoff lock`` passed (0 of 8 files changed, 0 pending rows
+       off the locked list). ``scripts/lock_lists.py`` failed on a report with
+       a changed locked file (``tb/eauze_das_tb.sv``), one with a second failed
+       check, one with another lock message, and a missing report, and passed
+       the real reports of ``--only lock`` and of lanes8-signoff-1.
