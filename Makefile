@@ -23,7 +23,7 @@ SDC_FUNC := flow/eauze_das_func.sdc
 SDC_SHIFT := flow/eauze_das_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) /opt/signoff/sdc.tcl
 
-.PHONY: all lib synth floorplan place cts route eco final views signoff scan-sim reset-sim cdc-sim operand-hold \
+.PHONY: all lib synth floorplan place cts route eco hold final views signoff scan-sim reset-sim cdc-sim operand-hold \
   test ci clean eco1-source eco1-synth eco1-cone eco1 eco1-final eco1-picture eco1-views eco1-signoff
 
 all: place
@@ -196,9 +196,30 @@ define final_recipe
 	@tail -1 $(OUT_DIR)/gds.log
 endef
 
+# Hold at the fast corner judged one corner and one mode in a session, as sign-off judges it, and
+# mended by flavour changes on the ECO stage's database, whose wires stay as they are
+# (scripts/hold_alone.py). The flow's stages load both corners together: there the derivative's ECO
+# stage read +5.5 ps of hold at FF on a path that sign-off read at -2.1 ps. Levels whose make
+# settings set HOLD_ALONE run it ahead of the final stage; release 1.x passes hold at sign-off
+# without it, and its stages are unchanged.
+HOLD_ALONE ?=
+HOLD_SCRIPTS = scripts/hold_alone.py flow/hold_alone.tcl $(ECO_FLAVOUR_SCRIPTS)
+HOLD_SPEF = $(BUILD)/eco/eco_routed.spef
+hold: OUT_DIR = $(BUILD)/hold
+hold: INPUT_DB = $(BUILD)/eco/$(DESIGN).odb
+hold: eco
+	@$(STAGE) --name hold --stamp $(OUT_DIR)/stamp \
+	  --input $(HOLD_SCRIPTS) $(INPUT_DB) $(HOLD_SPEF) $(SDC_FILES) $(LIB_DIR)/stamp \
+	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION) \
+	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/hold.log \
+	  -- env $(call environment,$(PHYSICAL_VARIABLES)) $(PYTHON) scripts/hold_alone.py --db $(INPUT_DB) \
+	  --spef $(HOLD_SPEF) --mode func=$(SDC_FUNC) --mode shift=$(SDC_SHIFT) --out $(OUT_DIR) \
+	  --design $(DESIGN) --threads $(NUM_CORES)
+	@cat $(OUT_DIR)/reports/hold_alone.rpt
+
 final: OUT_DIR = $(BUILD)/final
-final: INPUT_DB = $(BUILD)/eco/$(DESIGN).odb
-final: eco
+final: INPUT_DB = $(BUILD)/$(if $(HOLD_ALONE),hold,eco)/$(DESIGN).odb
+final: $(if $(HOLD_ALONE),hold,eco)
 	$(call final_recipe,)
 
 # hand-off views from the final database: LEF, each mode's SDC as resolved on the layout, and a
@@ -390,8 +411,8 @@ LANES8_FLOW := $(LANES8_DIR)/flow
 LANES8_CORES ?= 7
 LANES8_OUTLINE := flow/lanes8/outline.tcl
 LANES8_DESIGN := $(LANES8_DIR)/design.json
-LANES8_STAGES := synth floorplan place cts route eco final views
-LANES8_MAKE = $(MAKE) BUILD=$(LANES8_FLOW) LANES=8 NUM_CORES=$(LANES8_CORES) RTL_FILES="$(ECO1_RTL)" \
+LANES8_STAGES := synth floorplan place cts route eco hold final views
+LANES8_MAKE = $(MAKE) BUILD=$(LANES8_FLOW) LANES=8 NUM_CORES=$(LANES8_CORES) HOLD_ALONE=1 RTL_FILES="$(ECO1_RTL)" \
   BENCH_FILES="$(ECO1_BENCH)" FLOORPLAN_SETTINGS=$(LANES8_OUTLINE) CHECK_NAME=lanes8/ \
   FLOORPLAN_CHECK_ARGS="--limits signoff/$(DESIGN)_lanes8.limits.toml" \
   RESET_SIM_DIR=build/reset_sim/lanes8 OPERAND_HOLD_DIR=build/operand_hold/lanes8 \
