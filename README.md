@@ -138,9 +138,13 @@ and the reset and crossing simulations. For the derivative it runs `signoff run
 --only lock,design,bench,coverage,mutants`, the reset simulation at eight
 lanes, the flow through placement with its floorplan checks, scan shift through
 every chain, and `signoff run --early` on the placed database. Only the
-derivative is placed in CI. It passed in 895 s (`.ci/run` in a clean clone of
-`259fe10` with an empty HOME, `NUM_CORES=8`, nothing else running), and in
-921 s at `ac25fed` with the derivative's clock tree stage beside it.
+derivative is placed in CI. CI's machine lays the locked folder beside the
+clone, where the command's lock check stops on its two lists of open items (see
+Open); CI failed on that alone at `dc3b68b`. With that error reported as open,
+`.ci/run` passed in 1,022 s at `815b822` in a clean clone with the locked
+folder beside it and an empty HOME, beside a `make signoff` of all three levels
+(run ci-3). Before, without the locked folder beside the clone, it passed in
+895 s at `259fe10` on an otherwise idle machine.
 
 `make signoff` builds every level through GDS and views, runs the own checks
 and the sign-off command at each (`SIGNOFF_ARGS=--record` writes
