@@ -417,3 +417,27 @@ been added. Edges count from the accept of head N at edge 0.
        a changed locked file (``tb/eauze_das_tb.sv``), one with a second failed
        check, one with another lock message, and a missing report, and passed
        the real reports of ``--only lock`` and of lanes8-signoff-1.
+   * - D13
+     - moderate
+     - The flow's stages load the slow and fast corners in one session. There
+       the port budgets' mean-arrival reference is another register, and the
+       derivative's ECO stage read +5.5 ps of hold at FF on ``desc_valid`` to
+       ``u_intake.desc_ready_reg/D``, where sign-off, one corner in a session,
+       read -2.1 ps. The ECO's hold repair, at a 10 ps margin on its own
+       figures, therefore left the miss.
+     - A stage of the derivative, ``hold``, between the ECO and final stages:
+       hold at FF is judged in a session for each mode with the fast corner
+       alone, setup room in a session for each mode with the slow corner
+       alone, and misses are mended by flavour changes, which move no wire
+       (``flow/hold_alone.tcl``, ``scripts/hold_alone.py``). Release 1.x passes
+       hold at sign-off and its stages are unchanged.
+     - Sessions on the derivative's final database and extraction (the flow's
+       extraction equals sign-off's FF parasitics byte for byte but for the
+       date): FF alone -2.08 ps with the flow's Liberty copies and with sign-off's
+       copies alike; both corners loaded -1.00 ps, with the reference at
+       ``u_win_hist.bank_write_data[24]/CLK`` in place of
+       ``u_fuse.g_entry[0].g_chunk[0].chunk_entry[112]/CLK``; the ECO stage's
+       own session +5.47 ps, its reference arrival at 210.26 ps against 202.71
+       and the capture clock at 258.12 ps against 250.12. lanes8-hold-1 made
+       two flavour changes and read +0.48 ps; its sign-off is in
+       ``runs/lanes8_hold.rst``.
