@@ -51,6 +51,9 @@ lanes8-place-4   eb891d8  placement, scan   +23.8    0.0       -14.1    0       
 lanes8-pass-1    eb891d8  first full pass   +12.0    0.0       +5.5     0        0     86,624 cells        `lanes8_first_pass.rst`_
 lanes8-signoff-1 1b0f5df  whole sign-off    +25.0    0.0       -2.1     \-       0     86,624 cells        `lanes8_first_pass.rst`_
 signoff-all-1    ade0541  three sign-offs   +25.0    0.0       -2.1     \-       0     2.0 figures shown   `lanes8_first_pass.rst`_
+lanes8-hold-1    7f8f244  hold stage        \-       \-        +0.48    \-       \-    2 flavour changes   `lanes8_hold.rst`_
+lanes8-signoff-2 7f8f244  whole sign-off    +25.0    0.0       +0.48    \-       0     86,624 cells        `lanes8_hold.rst`_
+lanes8-signoff-3 dbe355e  whole sign-off    +25.0    0.0       +0.48    \-       0     86,624 cells        `lanes8_hold.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -71,6 +74,7 @@ stopped at filler placement before writing its database.
 .. _lanes8_synthesis.rst: lanes8_synthesis.rst
 .. _lanes8_placement.rst: lanes8_placement.rst
 .. _lanes8_first_pass.rst: lanes8_first_pass.rst
+.. _lanes8_hold.rst: lanes8_hold.rst
 .. _place_timing.rst: place_timing.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst

@@ -20,7 +20,7 @@ It is not yet signed off.
 
 | Target | Goal | 1.0 | 1.1 | 2.0 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks; `--release` 29 (closing-3 at `1e16a19`, closing-4, closing-5) | PASS, 29 checks; `--release` 30 (release-2) | FAIL, 26 checks pass; failed: lock, slack (FF hold -2.1 ps) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks; `--release` 29 (closing-3 at `1e16a19`, closing-4, closing-5) | PASS, 29 checks; `--release` 30 (release-2) | FAIL, 28 checks pass; failed: lock only (locked folder, see Open) |
 | Function, twelve bench runs | all pass | 16 of 16 items; twelve runs on both netlists from four starts (gatesim 24 of 24) | pass | 16 of 16 items; gatesim 24 of 24 |
 | Equivalence to synthesis and RTL | proved | pass (equiv, rtl) | pass | pass (equiv, rtl) |
 | Review faults caught | every one | 12 of 12 | pass, ECO1 fault included | none listed for this level |
@@ -30,7 +30,7 @@ It is not yet signed off.
 | First beat after accept | at most 20 cycles | 20 | 20 | 16 |
 | Die area | at most 25,284 um2 (1.x) | 25,283.6 um2 | 25,283.6 um2 | 32,728.7 um2, frozen outline |
 | Setup, SS / TT / FF, both modes | no violation | +5.4 / +97.2 / +146.0 ps | +6.4 / +96.3 / +146.7 ps | +25.0 / +106.8 / +149.2 ps |
-| Hold, SS / TT / FF, both modes | no violation | +14.1 / +14.1 / +8.9 ps | +14.2 / +14.2 / +8.9 ps | +14.9 / +7.9 / -2.1 ps, open |
+| Hold, SS / TT / FF, both modes | no violation | +14.1 / +14.1 / +8.9 ps | +14.2 / +14.2 / +8.9 ps | +14.9 / +10.3 / +0.5 ps |
 | Port register skew, SS / TT / FF | 47.15 ps | 35.2 / 28.0 / 23.6 ps | 35.2 / 28.0 / 23.6 ps | 25.1 / 23.2 / 21.5 ps |
 | Clock-pin slew at TT | at most 60 ps | 25.1 ps | 25.1 ps | 25.8 ps |
 | Slew and capacitance | Liberty limits | 0 pins over | pass | 0 pins over |
@@ -49,10 +49,13 @@ It is not yet signed off.
 The 1.0 figures come from run closing-3 (clean checkout of `ff11c30`,
 sign-off again at `1e16a19`) unless a cell names another, and the 1.1 figures
 from closing-5 (ECO1 at `a786530`, own scripts again at `7c5e004`), with
-"pass" where no figure was recorded. The 2.0 figures come from run lanes8-signoff-1 (`make lanes8-signoff
-SIGNOFF_ARGS=--record` at `1b0f5df` on the first full pass of the flow of
-`eb891d8`, [Eight-lane first full pass](runs/lanes8_first_pass.rst)), with
-coverage and mutants also from `2e0020b`. Estimates rest on the SRAM's
+"pass" where no figure was recorded. The 2.0 figures come from run
+lanes8-signoff-3 (`make lanes8-signoff` at `dbe355e`, on the first full pass
+of the flow of `eb891d8` with the hold stage of `7f8f244`,
+[Eight-lane hold](runs/lanes8_hold.rst)); the own scripts' figures are those
+of lanes8-signoff-2 at `7f8f244` on the same database, equal to the first
+pass's ([Eight-lane first full pass](runs/lanes8_first_pass.rst)), and
+coverage and mutants also ran at `2e0020b`. Estimates rest on the SRAM's
 typical-only Liberty.
 
 ## Closed and open
@@ -71,12 +74,14 @@ unchanged since `2e0020b`, whose netlist has 82,623 cells and 10,069.1 um2 of
 standard cells. Its outline is a core of 217.512 x 136.080 um and a die of
 226.152 x 144.720 um (32,728.7 um2), with the bank rows 40 um from the west
 core edge ([Eight-lane placement](runs/lanes8_placement.rst)). Its first full
-pass (lanes8-signoff-1) gave `SIGNOFF FAIL eauze_das_lanes8 (not signed off):
-26 passed; failed: lock, slack`, and every own script passed, the power
+pass (lanes8-signoff-1) missed hold at FF by 2.1 ps on one input path, which
+the flow's ECO stage, with both corners loaded, had read at +5.5 ps. A hold
+stage that judges FF alone, as sign-off does, mended it with two flavour
+changes (+0.48 ps), and lanes8-signoff-3 gave `SIGNOFF FAIL eauze_das_lanes8
+(not signed off): 28 passed; failed: lock`. Every own script passed, the power
 targets outright (idle 8.5%, one descriptor per 64 cycles 31.5% of full load).
-With the hold miss listed, `make signoff` at `ade0541` (signoff-all-1) gave
-the three levels 27, 29 and 30 passed checks, each failing only on lock, with
-the derivative's slack open and the 1.x power miss printed as open.
+It is not signed off while the lock check fails, and its `--release` run has
+not been made.
 
 Open:
 - Partial-load power at both 1.x releases, 57.1% against 45%, bound by four
@@ -92,10 +97,7 @@ Open:
   fail on a changed locked file, on a second failed check and on another
   message). The command's own verdict stays FAIL on lock wherever the locked
   folder is present; a clean checkout without it reads lock as not applicable.
-- Release 2.0 misses hold at FF by 2.1 ps on one input path (`desc_valid`
-  to `u_intake.desc_ready_reg`, both modes), where the flow's ECO stage read
-  +5.5 ps (`eauze_das_lanes8:slack:hold/func/FF` and `.../shift/FF` in
-  `signoff/pending`). Its `--release` run and faults are not run yet.
+- Release 2.0: `--release` not run, and no faults listed for its level.
 - No `make signoff` from an empty `build/` has built the levels side by side
   at one commit. After this work's shared edits, the 1.0 netlist, floorplan
   and final database and the ECO1 netlist and placement kept their closing-5
@@ -117,8 +119,12 @@ The release records give each in full.
 - Equivalence holds `scan_en` and `test_mode` at 0.
 - Until `dc27169` the bench held both reset ports low from the start.
 - At 2.0 the ECO stage routes every net again (47 minutes of detailed
-  routing), and its extraction reads an input path's hold 7.6 ps better than
-  sign-off.
+  routing). The flow's stages judge hold with both corners loaded, which read
+  an input path 7.6 ps better than sign-off; the derivative's hold stage
+  judges FF alone, but release 1.x's stages do not.
+- Hold at FF at 2.0 passes by 0.48 ps on `desc_valid` to
+  `u_intake.desc_ready_reg`, short of the hold stage's own 3 ps margin and of
+  the 4 to 6 ps that flat timing at a top may take.
 - An eight-lane RTL change in a shared file moves the 1.0 netlist's checksum
   even when `LANES` switches it off, because ABC maps a netlist in a different
   order.
