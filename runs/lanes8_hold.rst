@@ -113,6 +113,14 @@ hold, SS / TT / FF      +14.9 / +7.9 / -2.1 ps    +14.9 / +10.3 / +0.5 ps
 power at TT, workload   71.48 mW (estimate)       71.48 mW (estimate)
 ======================= ========================= =========================
 
+``signoff run signoff/eauze_das_lanes8.toml --release`` at commit 080e1d2
+(lanes8-release-1), with the release bars, on the same database::
+
+  SIGNOFF FAIL eauze_das_lanes8 (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars found nothing more than lock. No fault is listed for this
+level, so its faults check has nothing to judge.
+
 Hold at FF (+0.48 ps) is the smallest margin of the derivative. The sign-off
 command's closing notes report hold inside a block 4 to 6 ps worse in flat
 timing at a top than alone; this margin does not leave that room, and a larger

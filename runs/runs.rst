@@ -54,6 +54,7 @@ signoff-all-1    ade0541  three sign-offs   +25.0    0.0       -2.1     \-      
 lanes8-hold-1    7f8f244  hold stage        \-       \-        +0.48    \-       \-    2 flavour changes   `lanes8_hold.rst`_
 lanes8-signoff-2 7f8f244  whole sign-off    +25.0    0.0       +0.48    \-       0     86,624 cells        `lanes8_hold.rst`_
 lanes8-signoff-3 dbe355e  whole sign-off    +25.0    0.0       +0.48    \-       0     86,624 cells        `lanes8_hold.rst`_
+lanes8-release-1 080e1d2  release sign-off  +25.0    0.0       +0.48    \-       0     86,624 cells        `lanes8_hold.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for

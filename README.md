@@ -80,8 +80,8 @@ stage that judges FF alone, as sign-off does, mended it with two flavour
 changes (+0.48 ps), and lanes8-signoff-3 gave `SIGNOFF FAIL eauze_das_lanes8
 (not signed off): 28 passed; failed: lock`. Every own script passed, the power
 targets outright (idle 8.5%, one descriptor per 64 cycles 31.5% of full load).
-It is not signed off while the lock check fails, and its `--release` run has
-not been made.
+The `--release` run (lanes8-release-1 at `080e1d2`) gave the same: 28 passed,
+failed: lock. It is not signed off while the lock check fails.
 
 Open:
 - Partial-load power at both 1.x releases, 57.1% against 45%, bound by four
@@ -97,7 +97,8 @@ Open:
   fail on a changed locked file, on a second failed check and on another
   message). The command's own verdict stays FAIL on lock wherever the locked
   folder is present; a clean checkout without it reads lock as not applicable.
-- Release 2.0: `--release` not run, and no faults listed for its level.
+- Release 2.0: no faults listed for its level, so its faults check has
+  nothing to judge.
 - No `make signoff` from an empty `build/` has built the levels side by side
   at one commit. After this work's shared edits, the 1.0 netlist, floorplan
   and final database and the ECO1 netlist and placement kept their closing-5
