@@ -77,9 +77,9 @@ passes by 0.48 ps.
 Sign-off
 --------
 
-``make lanes8-signoff SIGNOFF_ARGS=--record`` at commit 7f8f244
-(lanes8-signoff-2) ran final, views, every own script and the whole sign-off
-on the new database::
+``make lanes8-signoff SIGNOFF_ARGS=--record`` at commit 8aa9aea, the flow of
+7f8f244 (lanes8-signoff-2), ran final, views, every own script and the whole
+sign-off on the new database::
 
   FAIL  slack        42 of 44 items passed, 420 s
           fail pending/hold/func/FF: nothing fails under the pending row eauze_das_lanes8:slack:hold/func/FF: remove the row

@@ -52,7 +52,7 @@ lanes8-pass-1    eb891d8  first full pass   +12.0    0.0       +5.5     0       
 lanes8-signoff-1 1b0f5df  whole sign-off    +25.0    0.0       -2.1     \-       0     86,624 cells        `lanes8_first_pass.rst`_
 signoff-all-1    ade0541  three sign-offs   +25.0    0.0       -2.1     \-       0     2.0 figures shown   `lanes8_first_pass.rst`_
 lanes8-hold-1    7f8f244  hold stage        \-       \-        +0.48    \-       \-    2 flavour changes   `lanes8_hold.rst`_
-lanes8-signoff-2 7f8f244  whole sign-off    +25.0    0.0       +0.48    \-       0     86,624 cells        `lanes8_hold.rst`_
+lanes8-signoff-2 8aa9aea  whole sign-off    +25.0    0.0       +0.48    \-       0     86,624 cells        `lanes8_hold.rst`_
 lanes8-signoff-3 dbe355e  whole sign-off    +25.0    0.0       +0.48    \-       0     86,624 cells        `lanes8_hold.rst`_
 lanes8-release-1 080e1d2  release sign-off  +25.0    0.0       +0.48    \-       0     86,624 cells        `lanes8_hold.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================

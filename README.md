@@ -53,7 +53,7 @@ from closing-5 (ECO1 at `a786530`, own scripts again at `7c5e004`), with
 lanes8-signoff-3 (`make lanes8-signoff` at `dbe355e`, on the first full pass
 of the flow of `eb891d8` with the hold stage of `7f8f244`,
 [Eight-lane hold](runs/lanes8_hold.rst)); the own scripts' figures are those
-of lanes8-signoff-2 at `7f8f244` on the same database, equal to the first
+of lanes8-signoff-2 at `8aa9aea` on the same database, equal to the first
 pass's ([Eight-lane first full pass](runs/lanes8_first_pass.rst)), and
 coverage and mutants also ran at `2e0020b`. Estimates rest on the SRAM's
 typical-only Liberty.
