@@ -160,7 +160,7 @@ threads, as its databases were made, beside the derivative at 7, and their
 flat detailed routes take turns so that memory stays within the machine. The
 target fails on any failure but an own check's miss that `signoff/pending`
 lists under its key, which it prints as open with its figure (at 1.x,
-`partial_power`). From an empty `build/`, the 1.x chain alone took 2 h 19 min
+`partial_power`), and the lock check's two-lists error (see Open). From an empty `build/`, the 1.x chain alone took 2 h 19 min
 for 1.0 and 57 minutes more for ECO1 (closing-5). With every stage of the
 three levels up to date it took 50 minutes in the working folder
 (signoff-all-1); from an empty `build/` it has not been run yet. A stage reruns only when its inputs or
@@ -175,7 +175,8 @@ Each release builds under its own folder:
   ECO1 builds on a 1.0 final database and never rebuilds it.
 - Release 2.0, `build/lanes8/flow/`: `make lanes8-source`, `lanes8-synth`,
   `lanes8-floorplan`, `lanes8-place`, `lanes8-cts`, `lanes8-route`,
-  `lanes8-eco`, `lanes8-final` and `lanes8-views` build the derivative at 7
+  `lanes8-eco`, `lanes8-hold` (hold at FF judged with that corner alone and
+  mended by flavour changes), `lanes8-final` and `lanes8-views` build the derivative at 7
   threads (`LANES8_CORES`) from the release 1.1 copy of the sources with
   `EAUZE_DAS_LANES` defined as 8. `make lanes8-signoff` builds it through its
   views, runs the own checks at eight lanes and `signoff run
