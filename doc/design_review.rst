@@ -308,6 +308,9 @@ been added. Edges count from the accept of head N at edge 0.
      - ``make ci`` time measured in a clean clone and recorded in the README:
        895 s at commit 259fe10 through ``.ci/run`` with nothing else running,
        and 921 s at ac25fed with the derivative's clock tree stage beside it.
+       With the locked folder beside the clone, as CI lays it (D12), 1,022 s at
+       815b822 and 1,059 s at 7e9ffb7, beside a ``make signoff`` of all three
+       levels.
    * - D6
      - minor
      - A 32,300 um2 core at 1.6 to 1 is 227.3 x 142.1 um, a die of 35,560 um2
