@@ -295,7 +295,9 @@ been added. Edges count from the accept of head N at edge 0.
        the route stage and 22.7 GB in the ECO stage, against 16.1 and 16.6 GB
        for 1.0, so two routes together stay under 44 GB. ``make signoff``
        still lets them take turns. The ECO stage routed every net again (54
-       minutes). The clean ``make signoff`` within 6 hours: not run yet.
+       minutes). ``make signoff`` from an empty ``build/`` at 25fe356 ended in
+       4 h 22 min with exit status 0 (signoff-all-2,
+       ``runs/clean_build.rst``); its largest process took 23.4 GB.
    * - D5
      - moderate
      - ``make ci`` took 704 s at release 1.1. Placing the derivative adds about

@@ -99,10 +99,9 @@ Open:
   folder is present; a clean checkout without it reads lock as not applicable.
 - Release 2.0: no faults listed for its level, so its faults check has
   nothing to judge.
-- No `make signoff` from an empty `build/` has built the levels side by side
-  at one commit. After this work's shared edits, the 1.0 netlist, floorplan
-  and final database and the ECO1 netlist and placement kept their closing-5
-  checksums in the working build, with every later stage up to date.
+- The derivative is not signed off: beside the locked folder its lock check
+  fails as above. In a clean clone without that folder, the command read
+  `SIGNOFF PASS eauze_das_lanes8: 28 passed` (lanes8-signoff-4 at `65cabda`).
 
 ## Known weaknesses
 
@@ -163,8 +162,14 @@ lists under its key, which it prints as open with its figure (at 1.x,
 `partial_power`), and the lock check's two-lists error (see Open). From an empty `build/`, the 1.x chain alone took 2 h 19 min
 for 1.0 and 57 minutes more for ECO1 (closing-5). With every stage of the
 three levels up to date it took 50 minutes in the working folder
-(signoff-all-1); from an empty `build/` it has not been run yet. A stage reruns only when its inputs or
-settings change, and the thread count is one of them.
+(signoff-all-1). From an empty `build/` at `25fe356` it took 4 h 22 min, exit
+status 0, and rebuilt every database of the working build byte for byte
+(signoff-all-2, [Clean build](runs/clean_build.rst)): 1.0 and ECO1 read
+SIGNOFF PASS (29 and 30 checks, lock not applicable in that clone), and the
+derivative, before its hold stage, OPEN on its listed hold rows. About 1 h
+50 min of it had one chain waiting for the other's route or ECO stage. A stage
+reruns only when its inputs or settings change, and the thread count is one of
+them.
 
 Each release builds under its own folder:
 - Release 1.0, `build/flow/`: `make synth`, `floorplan`, `place`, `cts`,
