@@ -63,7 +63,8 @@ typical-only Liberty.
 Release 1.0 is commit `1e16a19` (RTL frozen at `52438fd`, changed once at
 `31be1fa`) and passed every check of the sign-off command in closing-3 and
 closing-4. Release 1.1 is commit `a786530` and passed in closing-5 and again
-at `7c5e004`. Both miss the partial-load power target, which four lanes
+at `7c5e004`. Both passed again from an empty `build/` at `25fe356`
+(signoff-all-2), with lock not applicable in that clone. Both miss the partial-load power target, which four lanes
 cannot meet, so they are not signed off; `make signoff` prints that miss as
 open (`partial_power`) and fails on any other failure. The records are
 [Release 1.0](runs/release_1_0.rst), [Release 1.1 (ECO1)](runs/release_1_1.rst)
@@ -122,6 +123,9 @@ The release records give each in full.
   routing). The flow's stages judge hold with both corners loaded, which read
   an input path 7.6 ps better than sign-off; the derivative's hold stage
   judges FF alone, but release 1.x's stages do not.
+- `make signoff` keeps the two chains' route and ECO stages apart whole, not
+  only their detailed routes, so one chain waited about 1 h 50 min in
+  signoff-all-2.
 - Hold at FF at 2.0 passes by 0.48 ps on `desc_valid` to
   `u_intake.desc_ready_reg`, short of the hold stage's own 3 ps margin and of
   the 4 to 6 ps that flat timing at a top may take.
