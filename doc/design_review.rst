@@ -312,7 +312,7 @@ been added. Edges count from the accept of head N at edge 0.
        and 921 s at ac25fed with the derivative's clock tree stage beside it.
        With the locked folder beside the clone, as CI lays it (D12), 1,022 s at
        815b822 and 1,059 s at 7e9ffb7, beside a ``make signoff`` of all three
-       levels.
+       levels, and 939 s at 977efa0 on an otherwise idle machine.
    * - D6
      - minor
      - A 32,300 um2 core at 1.6 to 1 is 227.3 x 142.1 um, a die of 35,560 um2

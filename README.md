@@ -152,8 +152,9 @@ derivative is placed in CI. CI's machine lays the locked folder beside the
 clone, where the command's lock check stops on its two lists of open items (see
 Open); CI failed on that alone at `dc3b68b`. With that error reported as open,
 `.ci/run` passed in a clean clone with the locked folder beside it and an empty
-HOME, beside a `make signoff` of all three levels: 1,022 s at `815b822` (run
-ci-3) and 1,059 s at `7e9ffb7`, with the derivative's hold stage (run ci-4). Before, without the locked folder beside the clone, it passed in
+HOME: 1,022 s at `815b822` (run ci-3) and 1,059 s at `7e9ffb7` (run ci-4),
+each beside a `make signoff` of all three levels, and 939 s at `977efa0` on an
+otherwise idle machine (run ci-5). Before, without the locked folder beside the clone, it passed in
 895 s at `259fe10` on an otherwise idle machine.
 
 `make signoff` builds every level through GDS and views, runs the own checks
