@@ -360,10 +360,6 @@ signoff:
 # reset, crossing and operand-hold simulations, the own target scripts on the final database, the
 # sign-off command for 1.0, then the same for ECO1. At four lanes the partial-load target is out of
 # reach, so make power-targets fails there with its listed miss, partial_power.
-# The locked folder holds two lists of open items, so the command's lock check stops with an error
-# wherever that folder sits beside the project. A run whose one failure is that error, with the lock
-# check's files item passed, is reported as open; any other failure fails (scripts/lock_lists.py).
-LOCK_LISTS = $(PYTHON) scripts/lock_lists.py --report
 LISTED_POWER_MISS = $(PYTHON) scripts/listed_miss.py --key partial_power --fails "FAIL power targets: sparse"
 .PHONY: signoff-release1
 signoff-release1:
@@ -377,8 +373,7 @@ signoff-release1:
 	$(MAKE) clock-targets CLOCK_TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) power-targets TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) \
 	  || $(LISTED_POWER_MISS) --log build/targets/final/power/power.log || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) \
-	  || $(LOCK_LISTS) build/signoff/$(DESIGN)/report.json || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1-signoff NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
@@ -399,8 +394,7 @@ eco1-signoff:
 	$(MAKE) power-targets TARGETS_STAGE=final $(ECO1_CHECKS) POWER_DESIGN=$(ECO1_DIR)/design.json \
 	  BENCH_FILES="$(ECO1_BENCH)" POWER_MACRO_MODEL=$(ECO1_SOURCE)/model/fakeram_256x64.sv \
 	  || $(LISTED_POWER_MISS) --log build/targets/eco1/final/power/power.log || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) \
-	  || $(LOCK_LISTS) build/signoff/$(DESIGN)_eco1/report.json || status=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Eight-lane derivative, release 2.0: the release 1.1 copy of the sources at LANES = 8, built by the
@@ -441,8 +435,7 @@ lanes8-signoff: lanes8-source
 	$(LANES8_MAKE) design-targets TARGETS_STAGE=final || status=1; \
 	$(LANES8_MAKE) clock-targets CLOCK_TARGETS_STAGE=final || status=1; \
 	$(LANES8_MAKE) power-targets TARGETS_STAGE=final || status=1; \
-	signoff run signoff/$(DESIGN)_lanes8.toml -j $(LANES8_CORES) $(SIGNOFF_ARGS) \
-	  || $(LOCK_LISTS) build/signoff/$(DESIGN)_lanes8/report.json || status=1; \
+	signoff run signoff/$(DESIGN)_lanes8.toml -j $(LANES8_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # scan shift through every chain, on the placed database or, with SCAN_SIM_STAGE = final, the final one
@@ -541,22 +534,19 @@ ci: lanes8-source
 .PHONY: ci-frozen ci-lanes8
 ci-frozen:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,faults -j 4 --out build/ci/function \
-	  || $(LOCK_LISTS) build/ci/function/report.json
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,faults -j 4 --out build/ci/function
 	cd $(ECO1_SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider model
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,faults -j 4 --out build/ci/eco1 \
-	  || $(LOCK_LISTS) build/ci/eco1/report.json
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,faults -j 4 --out build/ci/eco1
 	$(MAKE) reset-sim
 	$(MAKE) cdc-sim
 
 ci-lanes8:
 	signoff run signoff/$(DESIGN)_lanes8.toml --only lock,design,bench,coverage,mutants -j 4 \
-	  --out build/ci/lanes8_function || $(LOCK_LISTS) build/ci/lanes8_function/report.json
+	  --out build/ci/lanes8_function
 	$(LANES8_MAKE) reset-sim
 	$(LANES8_MAKE) place
 	$(LANES8_MAKE) scan-sim
-	signoff run signoff/$(DESIGN)_lanes8.toml --early $(LANES8_FLOW)/place/$(DESIGN).odb --out build/ci/lanes8_early \
-	  || $(LOCK_LISTS) build/ci/lanes8_early/report.json
+	signoff run signoff/$(DESIGN)_lanes8.toml --early $(LANES8_FLOW)/place/$(DESIGN).odb --out build/ci/lanes8_early
 
 clean:
 	rm -rf $(BUILD) build/test

@@ -70,3 +70,9 @@ max = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline frozen with the eight-lane RTL: die 226.152 x 144.720 um (core 217.512 x 136.080 um),
+# 1.6 to 1 from 53% starting utilization of the synthesized cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 32729
