@@ -128,6 +128,12 @@ cts: place
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/cts.tcl
 	@cat $(OUT_DIR)/reports/timing_summary.rpt $(OUT_DIR)/reports/clock_tree.rpt
 
+# With DETAILED_ROUTE_LOCK set, the detailed routes of builds side by side take turns
+# (flow/route_guard.tcl). The lock changes no result, so the guard script is not a stage input.
+DETAILED_ROUTE_LOCK ?=
+route_guard = $(if $(DETAILED_ROUTE_LOCK),DETAILED_ROUTE_LOCK=$(abspath $(DETAILED_ROUTE_LOCK)) GUARDED_SCRIPT=$(1) \
+  openroad -exit -no_init -threads $(NUM_CORES) flow/route_guard.tcl,openroad -exit -no_init -threads $(NUM_CORES) $(1))
+
 route: OUT_DIR = $(BUILD)/route
 route: INPUT_DB = $(BUILD)/cts/$(DESIGN).odb
 route: cts
@@ -135,8 +141,7 @@ route: cts
 	  --input $(ROUTE_SCRIPTS) $(INPUT_DB) $(SDC_FILES) $(LIB_DIR)/stamp \
 	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION) \
 	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/route.log \
-	  -- $(ROUTE_GUARD) env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl
+	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) $(call route_guard,flow/route.tcl)
 	@cat $(OUT_DIR)/reports/route_summary.rpt $(OUT_DIR)/reports/timing_summary.rpt
 
 # ECO on the routed database: one round of repair on extracted wires, or the database unchanged,
@@ -163,8 +168,7 @@ eco: route
 	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION) \
 	  --output $(OUT_DIR)/$(DESIGN)_routed.odb --output $(OUT_DIR)/flavour_changes.tcl \
 	  --log $(OUT_DIR)/eco.log \
-	  -- $(ROUTE_GUARD) env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
+	  -- env $(call environment,$(PHYSICAL_VARIABLES) INPUT_DB) $(call route_guard,flow/eco.tcl)
 	$(call flavour_recipe,eco-)
 	@cat $(OUT_DIR)/reports/eco_summary.rpt
 
@@ -202,7 +206,13 @@ endef
 # stage read +5.5 ps of hold at FF on a path that sign-off read at -2.1 ps. Levels whose make
 # settings set HOLD_ALONE run it ahead of the final stage; release 1.x passes hold at sign-off
 # without it, and its stages are unchanged.
+# A cell is changed only with HOLD_GUARD of setup room at SS. On the derivative's descriptor port
+# the hold path is also the setup path at SS (desc_valid to u_intake.desc_ready_reg, +45 ps), so
+# the guard is below that room and the stage stops with at least 20 ps left at SS.
 HOLD_ALONE ?=
+HOLD_MARGIN := 3
+HOLD_GUARD := 30
+HOLD_ROUNDS := 6
 HOLD_SCRIPTS = scripts/hold_alone.py flow/hold_alone.tcl $(ECO_FLAVOUR_SCRIPTS)
 HOLD_SPEF = $(BUILD)/eco/eco_routed.spef
 hold: OUT_DIR = $(BUILD)/hold
@@ -210,11 +220,12 @@ hold: INPUT_DB = $(BUILD)/eco/$(DESIGN).odb
 hold: eco
 	@$(STAGE) --name hold --stamp $(OUT_DIR)/stamp \
 	  --input $(HOLD_SCRIPTS) $(INPUT_DB) $(HOLD_SPEF) $(SDC_FILES) $(LIB_DIR)/stamp \
-	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION) \
+	  $(call settings,$(PHYSICAL_VARIABLES) INPUT_DB OPENROAD_VERSION HOLD_MARGIN HOLD_GUARD HOLD_ROUNDS) \
 	  --output $(OUT_DIR)/$(DESIGN).odb --log $(OUT_DIR)/hold.log \
 	  -- env $(call environment,$(PHYSICAL_VARIABLES)) $(PYTHON) scripts/hold_alone.py --db $(INPUT_DB) \
 	  --spef $(HOLD_SPEF) --mode func=$(SDC_FUNC) --mode shift=$(SDC_SHIFT) --out $(OUT_DIR) \
-	  --design $(DESIGN) --threads $(NUM_CORES)
+	  --design $(DESIGN) --threads $(NUM_CORES) --margin $(HOLD_MARGIN) --guard $(HOLD_GUARD) \
+	  --rounds $(HOLD_ROUNDS)
 	@cat $(OUT_DIR)/reports/hold_alone.rpt
 
 final: OUT_DIR = $(BUILD)/final
@@ -343,18 +354,17 @@ eco1-views: eco1-final
 	$(call views_recipe,eco1-)
 
 # the whole sign-off from a clean checkout: the release 1.x chain (1.0, then ECO1 on its database) at
-# 8 threads, as its databases were made, beside the eight-lane derivative at LANES8_CORES. Their
+# 8 threads, as its databases were made, beside the eight-lane derivative at LANES8_CORES. Only their
 # detailed routes (16 and 23 GB at their peaks) take turns, which keeps a route and the other chain's
-# sign-off runs well inside the machine's 48 GB. Every
+# other stages and sign-off runs well inside the machine's 48 GB. Every
 # part runs even when an earlier one fails, and the target fails on any failure but an own check's
 # miss that signoff/pending lists under its key; the command's own verdict OPEN counts as open too.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
-ROUTE_GUARD ?=
 signoff:
 	@mkdir -p build
 	@$(MAKE) -j 2 signoff-release1 lanes8-signoff NUM_CORES=8 SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
-	  ROUTE_GUARD="flock build/detailed_route.lock"
+	  DETAILED_ROUTE_LOCK=build/detailed_route.lock
 
 # release 1.0 and ECO1: every stage from the netlist to GDS and the hand-off views, the scan shift,
 # reset, crossing and operand-hold simulations, the own target scripts on the final database, the
