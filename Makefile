@@ -535,7 +535,7 @@ test:
 # continuous integration, the levels side by side
 # Frozen levels (1.0 and ECO1): model tests, lock, design, bench and fault checks, the four-state
 # reset simulation and the crossing unit testbench. The eight-lane derivative: lock, design, bench,
-# coverage and mutants, the reset simulation at eight lanes, and the only flow run, through
+# coverage, mutants and faults, the reset simulation at eight lanes, and the only flow run, through
 # placement, with its own floorplan checks, scan shift through every chain and the early sign-off run.
 ci: lanes8-source
 	@mkdir -p build/ci
@@ -551,7 +551,7 @@ ci-frozen:
 	$(MAKE) cdc-sim
 
 ci-lanes8:
-	signoff run signoff/$(DESIGN)_lanes8.toml --only lock,design,bench,coverage,mutants -j 4 \
+	signoff run signoff/$(DESIGN)_lanes8.toml --only lock,design,bench,coverage,mutants,faults -j 4 \
 	  --out build/ci/lanes8_function
 	$(LANES8_MAKE) reset-sim
 	$(LANES8_MAKE) place

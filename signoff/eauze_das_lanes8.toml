@@ -70,3 +70,128 @@ reason = "held settings set, stable while the request is high and loaded by the 
 scheme = "qualified"
 from = ["u_cfg_cdc.snapshot*"]
 reason = "count snapshot, stable while the acknowledge is high and loaded on clk_cfg on the synchronized acknowledge"
+
+# release 1.x faults, each patch on the release 1.1 copy of the sources
+
+# R1: one head context entry, so a head's later beats take the next head's tag and settings
+# (res_tag mismatch on beats 1 to 3 in ten runs, all but sparse and vectors, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_r1_one_head_context.patch"
+fails = "bench"
+
+# R2: accumulator gate needs a sampled map, so a group with nothing in use on its first
+# slot is added to the previous group (beat mismatch in eleven runs, all but idle, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_r2_accumulate_gated_by_flags.patch"
+fails = "bench"
+
+# R3: input register gated by a flop of desc_valid, so a descriptor accepted in its first
+# valid cycle is never captured (wrong tag on beat 0 in all twelve runs, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_r3_input_gate_ahead.patch"
+fails = "bench"
+
+# R4: reset left out of every clock-gate enable, so a core reset with no count increment
+# keeps the old out-of-window count (OOW_COUNT over its bound in the three reset runs and
+# random, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_r4_reset_not_in_gates.patch"
+fails = "bench"
+
+# R5: SRAM model ORs each write into the word, so refilled and rewritten pixels read wrong
+# (beat mismatch in fill, edges, sparse, random and the three reset runs, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_r5_sram_or_write.patch"
+fails = "bench"
+
+# R6: fill_ready no longer from the mode flop, so it is 1 at idle beside desc_ready
+# (fill_ready high at the first edge after reset in all twelve runs, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_r6_independent_readies.patch"
+fails = "bench"
+
+# S1: a point is outside when its own corner is, so points at ix or iy = -1 lose the pixels
+# inside and the counter counts them (beat and OOW_COUNT mismatches in eleven runs, all but
+# idle, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_s1_outside_by_own_corner.patch"
+fails = "bench"
+
+# S2: no plain flop after the reset synchronizer, so the readies and cfg_ack drop between
+# edges when a reset port falls (edge-only checks in the three reset runs and random, run
+# faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_s2_reset_sync_no_output_flop.patch"
+fails = "bench"
+
+# S3: no request for the applied set after a core reset, so later heads use the reset set
+# (desc_ready high at the first edge after reset in all twelve runs, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_s3_no_resend_after_core_reset.patch"
+fails = "bench"
+
+# S4: the core loads and acknowledges a set only when a descriptor is accepted, so an apply
+# with no traffic stays pending (APPLY_PENDING still 1 in all twelve runs, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_s4_settings_load_at_head_start.patch"
+fails = "bench"
+
+# S5: the held set is reset by rst_cfg, so it can change while the core may load it (the
+# stability assertion in das_cfg_cdc fires in reset_cfg and reset_both, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_s5_held_set_reset.patch"
+fails = "bench"
+
+# ECO1: a point outside the window counts whatever its weight, as in release 1.0 (OOW_COUNT
+# over its bound in ten runs, all but idle and apply, run faults-l8-2). Its patch already
+# names the release 1.1 copy.
+[[fault]]
+patch = "tests/faults/eco1_outside_ignores_weight.patch"
+fails = "bench"
+
+# P1: the operand stages are clocked whenever a head is active, so held slots still load
+# their operands. Only the operand-hold checks see it, so this build compiles them in at
+# eight lanes (every operand group of both maps changes in edges, run faults-l8-2).
+[[fault]]
+name = "p1_operands_not_held"
+patch = "tests/faults/lanes8_p1_operands_not_held.patch"
+command = '''
+mkdir -p build/lanes8/operand_hold_fault && \
+verilator --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+  -DOPERAND_HOLD_CHECKS -DEAUZE_DAS_LANES=8 --x-initial unique --x-assign unique --top-module eauze_das_tb \
+  -Mdir build/lanes8/operand_hold_fault \
+  $(python3 -c 'import json; d = json.load(open("build/lanes8/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+  > build/lanes8/operand_hold_fault/build.log && \
+build/lanes8/operand_hold_fault/Veauze_das_tb +test=edges +seed=5 > build/lanes8/operand_hold_fault/run.log; \
+cat build/lanes8/operand_hold_fault/run.log; \
+grep -Eq "^BENCH (PASS|FAIL edges: [0-9]+ errors)$" build/lanes8/operand_hold_fault/run.log && \
+! grep "BENCH FAIL" build/lanes8/operand_hold_fault/run.log | grep -Ev ": [0-9]+ errors$"
+'''
+says = "operands of a held slot changed: row interpolation"
+
+# eight-lane schedule and result FIFO
+
+# A head may start with three free beats, so with res_ready low its last beat overwrites one
+# still waiting (a beat changed before its transfer in backpressure and random, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_credit_one_beat_short.patch"
+fails = "bench"
+
+# The start decision waits for a fifth free beat, so at eight lanes the next head waits for
+# a beat of the head before it (descriptors not accepted at a constant interval in workload,
+# only 5 beats back to back after a stall in backpressure, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_start_needs_five_free_beats.patch"
+fails = "bench"
+
+# res_last decoded from the four-lane slot bits, so it never rises at eight lanes
+# (res_last 0 on beat 3 in all twelve runs, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_last_beat_from_four_lane_slot.patch"
+fails = "bench"
+
+# bank group from the four-lane slot bits, so beats 1 to 3 read groups 0, 1 and 1
+# (beat mismatch from beat 1 in all twelve runs, run faults-l8-2)
+[[fault]]
+patch = "tests/faults/lanes8_group_from_four_lane_slot.patch"
+fails = "bench"
