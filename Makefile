@@ -206,12 +206,13 @@ endef
 # stage read +5.5 ps of hold at FF on a path that sign-off read at -2.1 ps. Levels whose make
 # settings set HOLD_ALONE run it ahead of the final stage; release 1.x passes hold at sign-off
 # without it, and its stages are unchanged.
-# A cell is changed only with HOLD_GUARD of setup room at SS. On the derivative's descriptor port
-# the hold path is also the setup path at SS (desc_valid to u_intake.desc_ready_reg, +45 ps), so
-# the guard is below that room and the stage stops with at least 20 ps left at SS.
+# A change must leave HOLD_GUARD of setup room at SS on every path through its cell. On the
+# derivative's descriptor port the hold path is also the setup path at SS (desc_valid to
+# u_intake.desc_ready_reg), so each ps of hold costs two to nine of setup, and changes are taken by
+# hold gained per setup lost.
 HOLD_ALONE ?=
 HOLD_MARGIN := 3
-HOLD_GUARD := 30
+HOLD_GUARD := 25
 HOLD_ROUNDS := 6
 HOLD_SCRIPTS = scripts/hold_alone.py flow/hold_alone.tcl $(ECO_FLAVOUR_SCRIPTS)
 HOLD_SPEF = $(BUILD)/eco/eco_routed.spef

@@ -2,9 +2,11 @@
 """Hold repair at the fast corner, judged one corner and one mode in a session, as sign-off judges.
 
 Each round runs flow/hold_alone.tcl: ROLE judge at the fast corner in each mode lists the endpoints
-under the margin and their data-path cells; ROLE room at the slow corner in each mode reads the setup
-slack at each candidate's output pin; each endpoint then gets its candidate with the most setup room
-(at least the guard in every mode) one flavour slower; flow/eco_flavour.tcl makes the changes. Rounds go on
+under the margin, their data-path cells with a slower flavour and the endpoint's hold with each cell
+changed alone; ROLE room at the slow corner in each mode reads the setup slack at each candidate's
+output pin, as it is and with the cell changed alone. Each endpoint then takes the candidates with the
+most hold gained per ps of setup lost, as long as the room left after them stays at least the guard in
+every mode, until their gains cover the miss; flow/eco_flavour.tcl makes the changes. Rounds go on
 until no endpoint is under the margin, no candidate is left, or the rounds run out. The database is
 written whatever is left, with the report; a session that fails, or a result that can't be read,
 fails the stage.
@@ -40,7 +42,7 @@ def rows(path, kind):
     found = []
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] not in ("endpoint", "cell", "room"):
+        if fields[0] not in ("endpoint", "cell", "room", "worst"):
             sys.exit(f"FAIL hold alone: {path}: line not read: {line!r}")
         if fields[0] == kind:
             found.append(fields[1:])
@@ -55,7 +57,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path, help="stage folder")
     parser.add_argument("--design", required=True)
     parser.add_argument("--margin", type=float, default=3.0, help="hold margin (ps) at the fast corner")
-    parser.add_argument("--guard", type=float, default=50.0, help="setup room (ps) at the slow corner")
+    parser.add_argument("--guard", type=float, default=25.0, help="setup room (ps) left at the slow corner")
     parser.add_argument("--rounds", type=int, default=4)
     parser.add_argument("--threads", type=int, required=True)
     args = parser.parse_args()
@@ -63,7 +65,8 @@ def main():
     modes = dict(item.split("=", 1) for item in args.mode)
     libs = {"ff": os.environ["FAST_LIBS"], "ss": os.environ["SLOW_LIBS"]}
     work = args.out / "rounds"
-    work.mkdir(parents=True, exist_ok=True)
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
     report_dir = args.out / "reports"
     report_dir.mkdir(parents=True, exist_ok=True)
     lines = [f"hold alone: margin {args.margin} ps at ff, setup guard {args.guard} ps at ss, "
@@ -81,10 +84,16 @@ def main():
             session(args, work / f"r{round_number}_judge_{mode}.log", ROLE="judge", CORNER="ff", MODE=mode,
                     CORNER_LIBS=libs["ff"], INPUT_DB=db, SPEF=args.spef, MODE_SDC=sdc,
                     HOLD_MARGIN=args.margin, RESULT=result)
+            worst = rows(result, "worst")
+            if len(worst) != 1:
+                sys.exit(f"FAIL hold alone: {result}: no worst hold slack")
+            lines.append(f"round {round_number}: worst hold {float(worst[0][0]):+.2f} ps at ff in {mode}")
             for endpoint, slack in rows(result, "endpoint"):
                 endpoints[endpoint] = min(float(slack), endpoints.get(endpoint, float("inf")))
-            for endpoint, cell, master, slower, pin in rows(result, "cell"):
-                candidates.setdefault(endpoint, {})[pin] = (cell, master, slower)
+            for endpoint, cell, master, slower, pin, trial in rows(result, "cell"):
+                gain = float(trial) - endpoints[endpoint]
+                known = candidates.setdefault(endpoint, {}).get(pin)
+                candidates[endpoint][pin] = (cell, master, slower, min(gain, known[3]) if known else gain)
         for endpoint, slack in sorted(endpoints.items(), key=lambda item: item[1]):
             lines.append(f"round {round_number}: {endpoint} {slack:+.2f} ps at ff")
         left = endpoints
@@ -95,13 +104,13 @@ def main():
             lines.append(f"round {round_number}: rounds spent")
             break
 
-        # setup room at the slow corner, each mode alone
-        pins = sorted({pin for cells in candidates.values() for pin in cells})
+        # setup room at the slow corner, each mode alone, as it is and after each change
+        pins = sorted({(pin, cells[pin][2]) for cells in candidates.values() for pin in cells})
         if not pins:
             lines.append(f"round {round_number}: no cell with a slower flavour on these paths")
             break
         pin_file = work / f"r{round_number}_candidates.tsv"
-        pin_file.write_text("".join(f"pin\t{pin}\n" for pin in pins))
+        pin_file.write_text("".join(f"pin\t{pin}\t{slower}\n" for pin, slower in pins))
         room = {}
         for mode, sdc in modes.items():
             result = work / f"r{round_number}_room_{mode}.tsv"
@@ -111,25 +120,37 @@ def main():
             read = rows(result, "room")
             if len(read) != len(pins):
                 sys.exit(f"FAIL hold alone: {result}: {len(read)} setup slacks for {len(pins)} pins")
-            for pin, slack in read:
-                room[pin] = min(float(slack), room.get(pin, float("inf")))
+            for pin, slack, trial in read:
+                before, after = room.get(pin, (float("inf"), float("inf")))
+                room[pin] = (min(float(slack), before), min(float(trial), after))
 
-        # one change for each endpoint, the cell with the most setup room
+        # For each endpoint, the best gain per ps of setup first. Each change taken counts its setup
+        # cost against every later candidate of the endpoint, as their paths may share it.
         changes = {}
         for endpoint, slack in sorted(endpoints.items(), key=lambda item: item[1]):
-            best = None
-            for pin, (cell, master, slower) in candidates.get(endpoint, {}).items():
-                if cell in changes or room[pin] < args.guard:
+            needed = args.margin - slack
+            ranked = []
+            for pin, (cell, master, slower, gain) in candidates.get(endpoint, {}).items():
+                before, after = room[pin]
+                cost = max(before - after, 0.01)
+                if gain > 0:
+                    ranked.append((gain / cost, pin, cell, master, slower, gain, cost, after))
+            ranked.sort(reverse=True)
+            spent = 0.0
+            gained = 0.0
+            for ratio, pin, cell, master, slower, gain, cost, after in ranked:
+                if cell in changes or after - spent < args.guard:
                     continue
-                if best is None or room[pin] > room[best[0]]:
-                    best = (pin, cell, master, slower)
-            if best is None:
-                lines.append(f"round {round_number}: {endpoint}: no cell left with {args.guard} ps of setup room")
-                continue
-            pin, cell, master, slower = best
-            changes[cell] = slower
-            lines.append(f"round {round_number}: {endpoint}: {cell} from {master} to {slower} "
-                         f"({room[pin]:+.1f} ps of setup room at ss)")
+                changes[cell] = slower
+                spent += cost
+                gained += gain
+                lines.append(f"round {round_number}: {endpoint}: {cell} from {master} to {slower} "
+                             f"(hold {gain:+.2f} ps at ff, setup {-cost:+.2f} ps at ss, "
+                             f"{after:+.1f} ps of setup room left)")
+                if gained >= needed:
+                    break
+            if gained == 0.0:
+                lines.append(f"round {round_number}: {endpoint}: no change leaves {args.guard} ps of setup room")
         if not changes:
             break
         change_file = work / f"r{round_number}_changes.tcl"
