@@ -15,7 +15,13 @@ one in a copy of the project and sees the bench fail. The runs that fail are
 named in the comment above each entry of ``signoff/eauze_das.toml``. S5 is
 caught by an assertion in ``das_cfg_cdc`` that the held set stays put while the
 request or its acknowledge is up, because a zero-delay simulation loads either
-complete set and shows no mixture at the ports.
+complete set and shows no mixture at the ports. The derivative's configuration,
+``signoff/eauze_das_lanes8.toml``, carries the same patches on the release 1.1
+copy of the sources, with P1 and the ECO1 fault, and four faults of the
+eight-lane schedule (a result reservation one beat short, a start that waits
+for a fifth free beat, and ``res_last`` and the bank group decoded from the
+four-lane slot bits). Each of the seventeen failed the bench at eight lanes
+in run faults-l8-2.
 
 Plan review
 -----------
@@ -401,27 +407,20 @@ been added. Edges count from the accept of head N at edge 0.
      - Found in the placement timing work (``runs/lanes8_placement.rst``).
    * - D12
      - major
-     - The locked folder holds two lists of open items, ``tb/pending`` and
-       ``signoff/pending``. The command's lock check then stops with "there
+     - The locked folder held two lists of open items, ``tb/pending`` and
+       ``signoff/pending``. The command's lock check then stopped with "there
        are two lists of open items, tb/pending and signoff/pending; keep one"
-       wherever that folder sits beside the project, whatever the project
-       holds, and it refuses a pending row for lock. CI runs lock at every
-       level, so CI failed on this error alone (233 s), and no submission could
-       land.
-     - Open in the locked folder, which the project cannot change. CI and
-       ``make signoff`` pass a sign-off run whose one failure is exactly this
-       error, with the lock check's files item passed, as open
-       (``scripts/lock_lists.py``). Every other failure still fails. The
-       comparison of the project's pending rows with the locked list is not
-       made while the error stands.
-     - A scratch clone with the locked folder beside it read the error with
-       the project's pending list as it is, moved to ``tb/pending``, and
-       removed; with the locked ``tb/pending`` taken out of a copy of the
-       folder, ``signoff lock`` passed (0 of 8 files changed, 0 pending rows
-       off the locked list). ``scripts/lock_lists.py`` failed on a report with
-       a changed locked file (``tb/eauze_das_tb.sv``), one with a second failed
-       check, one with another lock message, and a missing report, and passed
-       the real reports of ``--only lock`` and of lanes8-signoff-1.
+       wherever that folder sat beside the project, whatever the project
+       held, and it refuses a pending row for lock. CI runs lock at every
+       level, so CI failed on this error alone (233 s).
+     - Closed. The locked folder now holds ``signoff/pending`` alone. The
+       stand-in that passed this one error as open was removed with every use
+       of it, and the command's own lock check decides again.
+     - ``signoff run --only lock`` in a clone of commit cf884b2 with the new
+       locked folder beside it: "PASS lock 3 of 3 items passed" at
+       ``eauze_das``, ``eauze_das_eco1`` and ``eauze_das_lanes8``. CI at
+       291098e runs it at all three levels with the locked folder beside the
+       clone (run ci-6).
    * - D13
      - moderate
      - The flow's stages load the slow and fast corners in one session. There
@@ -446,3 +445,28 @@ been added. Edges count from the accept of head N at edge 0.
        and the capture clock at 258.12 ps against 250.12. lanes8-hold-1 made
        two flavour changes and read +0.48 ps; its sign-off is in
        ``runs/lanes8_hold.rst``.
+   * - D14
+     - moderate
+     - The hold stage's first rule took the candidate with the most setup
+       room, and stopped at +0.48 ps on ``desc_valid`` to
+       ``u_intake.desc_ready_reg/D``, short of its own 3 ps margin. With the
+       guard lowered it took the OR4x1 to RVT, which gave 2.2 ps of hold for
+       21.7 ps of setup. The path is also the setup path at SS, so every ps of
+       hold costs setup. In the hold check at FF the capture clock of that
+       port register arrives 47.4 ps after the clock of the reference register
+       that the port budgets count from (250.12 against 202.71 ps). About 22
+       ps of that is the 5% OCV derate on some 225 ps of insertion delay, late
+       for the capture and early for the reference, and the rest is the
+       register's own place in the tree (11.7 ps after the mean at FF in
+       ``make clock-targets``).
+     - Each candidate is tried alone in the judging sessions, for the
+       endpoint's hold at FF and the setup through the cell at SS, and the
+       changes with the most hold per ps of setup are kept while 25 ps of
+       setup room is left on every path through them. A clock-side fix (the
+       register moved up its tree) or a new delay cell would both reroute
+       wires and cost the same setup, because the short arc is the long arc.
+     - Trials on the ECO database: one flavour step gains 1.22 to 1.83 ps at
+       FF for 4.4 to 11.8 ps at SS. lanes8-hold-3 (old rule, guard 30 ps)
+       stopped at +2.63 ps; lanes8-hold-5 (new rule) made four changes in one
+       round and read +3.62 ps at FF in the functional mode, with at least
+       26.6 ps of setup room left at SS (``runs/release_2_0.rst``).
