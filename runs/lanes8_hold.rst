@@ -125,3 +125,7 @@ Hold at FF (+0.48 ps) is the smallest margin of the derivative. The sign-off
 command's closing notes report hold inside a block 4 to 6 ps worse in flat
 timing at a top than alone; this margin does not leave that room, and a larger
 one needs delay cells on the path, with routing, rather than flavour changes.
+
+Later, the hold stage took its changes by hold gained per setup lost and read
++3.62 ps at FF (run lanes8-hold-5), as recorded in `Release 2.0
+<release_2_0.rst>`__.

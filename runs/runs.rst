@@ -57,6 +57,10 @@ lanes8-signoff-3 dbe355e  whole sign-off    +25.0    0.0       +0.48    \-      
 lanes8-release-1 080e1d2  release sign-off  +25.0    0.0       +0.48    \-       0     86,624 cells        `lanes8_hold.rst`_
 signoff-all-2    25fe356  clean, 3 levels   +24.95   0.0       -2.08    \-       0     2.0 figures shown   `clean_build.rst`_
 lanes8-signoff-4 65cabda  2.0 from ECO on   +24.95   0.0       +0.48    \-       0     86,624 cells        `clean_build.rst`_
+faults-l8-2      32c21d8  faults, 2.0       \-       \-        \-       \-       \-    17 of 17 caught     `release_2_0.rst`_
+lanes8-hold-3    78d3d92  hold stage        \-       \-        +2.63    \-       \-    3 flavour changes   `release_2_0.rst`_
+lanes8-hold-5    291098e  hold stage        \-       \-        +3.62    \-       \-    4 flavour changes   `release_2_0.rst`_
+lanes8-release-2 291098e  release sign-off  +24.95   0.0       +3.62    \-       0     86,624 cells        `release_2_0.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -79,6 +83,7 @@ stopped at filler placement before writing its database.
 .. _lanes8_first_pass.rst: lanes8_first_pass.rst
 .. _lanes8_hold.rst: lanes8_hold.rst
 .. _clean_build.rst: clean_build.rst
+.. _release_2_0.rst: release_2_0.rst
 .. _place_timing.rst: place_timing.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst

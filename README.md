@@ -123,5 +123,5 @@ The run records and the design review give each in full.
 - Equivalence holds `scan_en` and `test_mode` at 0.
 - Release 1.x's stages judge hold with both corners loaded; only 2.0's hold stage judges FF alone.
 - The hold stage's shift-mode session times no D-pin path (the kit's SE condition), so those are judged in the functional mode.
-- Each ps of hold on `desc_valid` costs 2 to 9 ps of setup at SS, since that path is also the setup path.
+- Each ps of hold on `desc_valid` costs 3 to 9 ps of setup at SS, since that path is also the setup path.
 - An eight-lane RTL change in a shared file moves the 1.0 netlist's checksum (review D11).
