@@ -64,7 +64,7 @@ in place: `SIGNOFF PASS eauze_das_lanes8: 30 passed` with `--release`
 (lanes8-release-2 at `291098e`). Its RTL is the release 1.1 source at
 `LANES` = 8, frozen since `2e0020b`, and its outline is frozen with it. A hold
 stage judges FF alone and mends the one input path that sign-off read short
-(review D13 and D14).
+(Eauze-DAS design review, D13 and D14).
 
 Open:
 - `partial_power` at both 1.x releases, 57.1% against 45% (closing-3).
