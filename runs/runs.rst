@@ -61,6 +61,7 @@ faults-l8-2      32c21d8  faults, 2.0       \-       \-        \-       \-      
 lanes8-hold-3    78d3d92  hold stage        \-       \-        +2.63    \-       \-    3 flavour changes   `release_2_0.rst`_
 lanes8-hold-5    291098e  hold stage        \-       \-        +3.62    \-       \-    4 flavour changes   `release_2_0.rst`_
 lanes8-release-2 291098e  release sign-off  +24.95   0.0       +3.62    \-       0     86,624 cells        `release_2_0.rst`_
+signoff-all-3    291098e  clean, 3 levels   +24.95   0.0       +3.62    \-       0     2.0 figures shown   `release_2_0.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for

@@ -42,7 +42,7 @@ eauze_das_lanes8,core_area_um2,29599
 eauze_das_lanes8,die_area_um2,32728.7
 eauze_das_lanes8,excepted_endpoints,748
 eauze_das_lanes8,exceptions,12
-eauze_das_lanes8,hold_slack_ns,0.000484
+eauze_das_lanes8,hold_slack_ns,0.003615
 eauze_das_lanes8,max_delays_ns,0.943
 eauze_das_lanes8,period_ns,0.943
 eauze_das_lanes8,power_mw,71.4791

@@ -59,9 +59,10 @@ rate), so they stay listed under `partial_power` in `signoff/pending` and are
 not signed off ([Release 1.0](runs/release_1_0.rst),
 [Release 1.1](runs/release_1_1.rst)).
 
-Release 2.0 passes every check of the sign-off command with the locked limits
-in place: `SIGNOFF PASS eauze_das_lanes8: 30 passed` with `--release`
-(lanes8-release-2 at `291098e`). Its RTL is the release 1.1 source at
+Release 2.0 is the design of `291098e` and passes every check of the sign-off
+command with the locked limits in place: `SIGNOFF PASS eauze_das_lanes8: 30
+passed` with `--release` (lanes8-release-2), and 29 with `--record` in a clean
+`make signoff` (signoff-all-3), where 1.0 and 1.1 also read SIGNOFF PASS. Its RTL is the release 1.1 source at
 `LANES` = 8, frozen since `2e0020b`, and its outline is frozen with it. A hold
 stage judges FF alone and mends the one input path that sign-off read short
 (Eauze-DAS design review, D13 and D14).
@@ -71,6 +72,9 @@ Open:
 - Hold at FF at 2.0 is +3.6 ps on `desc_valid` to `u_intake.desc_ready_reg`,
   which flat timing at the top must confirm.
 - Flat timing of a top and a top power grid against the abstract are not run.
+- ECO1's routed database is not reproducible byte for byte: `flow/eco1.tcl`
+  sorts the nets to route by object handle, so their wires are replayed in
+  another order. Its sign-off figures are equal.
 
 ## Building and testing
 
@@ -101,8 +105,10 @@ Verilator, Icarus Verilog, KLayout with its Python module, ImageMagick's
 A stage runs again only when the content of its inputs or its settings
 changes, and the thread count is one of them. CI passed in 1,415 s at
 `291098e` with the locked folder beside a clean clone and an empty HOME (run
-ci-6, beside other runs). From an empty `build/`, `make signoff` took 4 h 22
-min at `25fe356` (signoff-all-2), before only the detailed routes took turns. The block's use at a top is in
+ci-6, beside other runs). From an empty `build/`, `make signoff` took 4 h 25
+min at `291098e`, exit status 0, largest process 23.4 GB (signoff-all-3). Its
+1.0, 2.0 and ECO1 placement databases equal the working build's, and ECO1's
+routed database differs in byte order only (see Open). The block's use at a top is in
 [Eauze-DAS integration](doc/integration.rst), its function in the
 [specification](doc/specification.rst) and [interface](doc/interface.rst), and
 every run in [Runs](runs/runs.rst).
