@@ -191,7 +191,10 @@ CI
 ``.ci/run`` in a clean clone of 291098e with the locked folder beside it and
 an empty HOME (run ci-6) passed in 1,415 s, at nice 5 beside the clean
 ``make signoff`` and lanes8-release-2. Lock passed at all three levels, and
-the faults checks gave 12 of 12, 1 of 1 and 17 of 17.
+the faults checks gave 12 of 12, 1 of 1 and 17 of 17. At c3a3550, which adds
+only records and documents, ``.ci/run`` passed in 1,351 s on an otherwise idle
+machine (run ci-7), about 7 minutes more than ci-5 because of the derivative's
+faults.
 
 Not checked
 -----------

@@ -103,9 +103,9 @@ Verilator, Icarus Verilog, KLayout with its Python module, ImageMagick's
   `scan-sim`, `reset-sim`, `cdc-sim` and `operand-hold`.
 
 A stage runs again only when the content of its inputs or its settings
-changes, and the thread count is one of them. CI passed in 1,415 s at
-`291098e` with the locked folder beside a clean clone and an empty HOME (run
-ci-6, beside other runs). From an empty `build/`, `make signoff` took 4 h 25
+changes, and the thread count is one of them. CI passed in 1,351 s at
+`c3a3550` with the locked folder beside a clean clone and an empty HOME, on an
+otherwise idle machine (run ci-7). From an empty `build/`, `make signoff` took 4 h 25
 min at `291098e`, exit status 0, largest process 23.4 GB (signoff-all-3). Its
 1.0, 2.0 and ECO1 placement databases equal the working build's, and ECO1's
 routed database differs in byte order only (see Open). The block's use at a top is in
