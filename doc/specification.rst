@@ -239,9 +239,14 @@ traffic.
 
 After a core reset the core has no settings. A flip-flop that is 0 from the
 reset until the first set arrives keeps ``desc_ready`` at 0, and its level is
-synchronized into ``clk_cfg``, where it starts a transfer of the held set. After
-a configuration reset the pending-apply flag comes up set, so the reset values
-of the registers are applied like any other set.
+synchronized into ``clk_cfg`` and registered there, where it starts a transfer
+of the held set. A transfer that starts once that register is already 1
+carries a mark with the held set, and a core without settings loads only a
+marked set. It acknowledges any other request without a load, so it never
+takes a set from before a configuration reset that follows its own within
+8 ns, even when a COMMAND write ends between the two. After a configuration
+reset the pending-apply flag comes up set, so the reset values of the registers
+are applied like any other set.
 
 Each address generator flags a point for the out-of-window count in the first
 pass (slots 0 to 3) at edge 5. In release 1.0 the flag is set for every point

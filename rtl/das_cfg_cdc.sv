@@ -38,6 +38,7 @@ module das_cfg_cdc
   logic        held_clk;
   settings_t   held_settings;
   logic        held_clear;
+  logic        held_answer;
   logic        snapshot_request;
   logic        snapshot_acknowledge_sync;
   logic        snapshot_load;
@@ -48,7 +49,6 @@ module das_cfg_cdc
   logic        settings_acknowledge;
   logic        settings_load;
   logic        settings_missing;
-  logic        settings_needed_seen;
   logic        core_settings_clk;
   logic [1:0]  increment;
   logic        clear_count;
@@ -77,12 +77,6 @@ module das_cfg_cdc
     .clk (clk_cfg),
     .d   (settings_missing),
     .q   (settings_needed_sync)
-  );
-
-  das_sync u_sync_settings_needed_seen (
-    .clk (clk_core),
-    .d   (settings_needed),
-    .q   (settings_needed_seen)
   );
 
   das_sync u_sync_snapshot_request (
@@ -123,8 +117,8 @@ module das_cfg_cdc
   end
 
   // core asking for the held set
-  // The registered copy also goes back to the core, and a transfer for it starts a cycle
-  // later, so the core always sees the answer to its request after this copy.
+  // The registered copy starts a transfer, and a transfer that starts while it is already
+  // up carries held_answer, the only kind of set that a core without settings loads.
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
       settings_needed <= 1'b0;
@@ -159,31 +153,35 @@ module das_cfg_cdc
   );
 
   // The held set has no reset and changes only while both request and acknowledge are
-  // low, so it is steady whenever the core can load it.
+  // low, so it is steady whenever the core can load it. held_answer is settings_needed as
+  // it stood before the transfer's first edge, so it is 0 for a transfer that starts at the
+  // edge at which settings_needed rises.
   always_ff @(posedge held_clk) begin
     if (settings_start && apply_requested) begin
       held_settings <= cfg_settings;
     end
     if (settings_start) begin
       held_clear <= clear_requested;
+      held_answer <= settings_needed;
     end
   end
 
   // The crossing is only safe if the held set stays put while the core may load it.
-  held_steady: assert property (@(posedge clk_cfg) (settings_request || settings_acknowledge_sync) |=> $stable({held_settings, held_clear}));
+  held_steady: assert property (@(posedge clk_cfg) (settings_request || settings_acknowledge_sync) |=> $stable({held_settings, held_clear, held_answer}));
 
   // core acknowledge and load
   // The acknowledge follows the request in reset too, so a request that is already up
   // when a core reset ends is answered without a load. While its settings are missing the
-  // core also waits until clk_cfg has seen it asking, so it never takes a set whose
-  // transfer began before an overlapping clk_cfg reset. A request passed over in this
-  // way is still acknowledged, and settings_missing brings the held set again.
+  // core loads only a set that carries held_answer, so it never takes a set whose transfer
+  // began before clk_cfg saw it asking, such as one that an overlapping clk_cfg reset cut
+  // short. A request passed over in this way is still acknowledged, and settings_needed
+  // starts a transfer that carries held_answer.
   always_ff @(posedge clk_core) begin
     settings_acknowledge <= settings_request_sync;
   end
 
   assign settings_load = settings_request_sync && !settings_acknowledge && !rst_core
-                         && (!settings_missing || settings_needed_seen);
+                         && (!settings_missing || held_answer);
 
   // current settings
   das_clock_gate u_cg_core_settings (
