@@ -520,6 +520,24 @@ module cfg_cdc_tb;
     #100;
   endtask
 
+  // APPLY_PENDING bound
+  // The flag must be 0 within 20 clk_cfg cycles of the later of a COMMAND write of APPLY or
+  // CLEAR_COUNT and the end of the last reset of either domain.
+  longint pending_event_ps = 0;
+  longint max_pending_ps = 0;
+
+  always @(negedge rst_core) if ($time > pending_event_ps) pending_event_ps = $time;
+  always @(negedge rst_cfg) if ($time > pending_event_ps) pending_event_ps = $time;
+
+  always @(posedge clk_cfg) begin
+    if (cfg_req && cfg_ack && cfg_we && cfg_addr == A_COMMAND && cfg_wdata[1:0] != 0) begin
+      pending_event_ps = $time;
+    end else if (!rst_cfg && !rst_core && apply_pending) begin
+      if ($time - pending_event_ps > max_pending_ps) max_pending_ps = $time - pending_event_ps;
+      if ($time - pending_event_ps >= 20 * CFG_PS && $time - pending_event_ps < 21 * CFG_PS) fail("APPLY_PENDING still 1 20 clk_cfg cycles after a write or reset");
+    end
+  end
+
   // apply latency
   longint max_apply_core_ps = 0;
   longint max_apply_pending_ps = 0;
@@ -773,6 +791,108 @@ module cfg_cdc_tb;
     count_first_set = 0;
   endtask
 
+  // both resets around the end of a COMMAND write
+  // rst_core_n falls up to 8 ns before the edge at which APPLY or CLEAR_COUNT alone is
+  // written, and rst_cfg_n after that edge and no more than 8 ns after rst_core_n. The reset
+  // delays carry 0.375 ps so that no reset changes at a clock edge, even at an offset of 0.
+  task automatic command_reset_sweep(input int steps, input int step_ps);
+    int misses = 0;
+    for (int k = 0; k < steps; k++) begin
+      for (int clear = 0; clear < 2; clear++) begin
+        settings_t previous;
+        settings_t written;
+        settings_t held;
+        int core_lead;
+        int cfg_delay;
+        real write_end;
+        logic [31:0] unused;
+        bit done;
+        longint wrong_from;
+        longint wrong_until;
+        settings_t wrong_set;
+        string kind;
+        string wrong_name;
+
+        // settings before the write
+        if (clear) begin
+          previous = random_settings();
+          write_settings(previous);
+          write_reg(A_COMMAND, 32'h1);
+          wait_applied(40);
+        end
+        written = random_settings();
+        write_settings(written);
+        held = clear ? previous : written;
+
+        // reset offsets against the end of the write
+        core_lead = k * step_ps + $urandom_range(0, step_ps - 1);
+        case ($urandom_range(0, 2))
+          0: cfg_delay = 0;
+          1: cfg_delay = 7999 - core_lead;
+          default: cfg_delay = $urandom_range(0, 7999 - core_lead);
+        endcase
+
+        // The write starts after the next clk_cfg edge and ends two edges later.
+        @(posedge clk_cfg);
+        #100;
+        write_end = $realtime + 3 * CFG_PS - 100;
+        wrong_from = -1;
+        wrong_until = -1;
+        fork
+          begin
+            @(posedge clk_cfg);
+            #100;
+            access_now(1, A_COMMAND, clear ? 32'h2 : 32'h1, unused, done);
+          end
+          begin
+            #(3 * CFG_PS - 100 - core_lead + 0.375);
+            rst_core_n = 0;
+            #1886;
+            rst_core_n = 1;
+          end
+          begin
+            #(3 * CFG_PS - 100 + cfg_delay + 0.375);
+            rst_cfg_n = 0;
+            #8000;
+            rst_cfg_n = 1;
+          end
+          begin
+            wait (rst_core == 1);
+            @(posedge clk_core);
+            for (int i = 0; i < 400; i++) begin
+              #1;
+              if (core_settings_valid && core_settings == SETTINGS_RESET) break;
+              if (core_settings_valid && wrong_from < 0) begin
+                wrong_from = $time;
+                wrong_set = core_settings;
+              end
+              if (core_settings_valid) wrong_until = $time;
+              @(posedge clk_core);
+            end
+          end
+        join
+
+        // checks
+        if (!done || last_access_end < write_end - 1 || last_access_end > write_end + 1) begin
+          fail($sformatf("COMMAND write %0d ended at %0t, not at %0.1f ps", k, last_access_end, write_end));
+        end
+        if (wrong_from >= 0) begin
+          misses++;
+          kind = clear ? "CLEAR_COUNT" : "APPLY";
+          if (wrong_set != held) wrong_name = "another set";
+          else if (clear) wrong_name = "the set applied before";
+          else wrong_name = "the set of the APPLY";
+          $display("command_reset miss: %s written at %0d ps, rst_core_n fell %0d ps before and rst_cfg_n %0d ps after, core held %s from %0d to %0d ps",
+                   kind, longint'(write_end), core_lead, cfg_delay, wrong_name, wrong_from, wrong_until);
+        end
+        wait_applied(60);
+        wait_core_valid();
+        if (core_settings != SETTINGS_RESET) fail($sformatf("reset set not in the core after COMMAND write %0d and both resets", k));
+      end
+    end
+    if (misses != 0) fail($sformatf("core held a set other than the reset set before it arrived after %0d of %0d COMMAND writes", misses, 2 * steps));
+  endtask
+
   // core reset with nothing pending
   task automatic core_reset_idle_test(input int count);
     settings_t s;
@@ -998,6 +1118,10 @@ module cfg_cdc_tb;
       $display("TEST %0t both_reset", $time);
       both_short_sweep(200, 331);
     end
+    if (only == "" || only == "command_reset") begin
+      $display("TEST %0t command_reset", $time);
+      command_reset_sweep(50, 160);
+    end
     if (only == "" || only == "soak") begin
       $display("TEST %0t soak", $time);
       soak(soak_steps);
@@ -1014,6 +1138,7 @@ module cfg_cdc_tb;
              real'(max_apply_core_ps) / CORE_PS, real'(max_apply_core_ps) / CFG_PS);
     $display("FIGURE max_apply_to_pending_low_cfg_cycles %0.2f idle, %0.2f busy", real'(max_apply_pending_ps) / CFG_PS,
              real'(max_apply_busy_pending_ps) / CFG_PS);
+    $display("FIGURE max_pending_after_write_or_reset_cfg_cycles %0.2f", real'(max_pending_ps) / CFG_PS);
     $display("FIGURE max_reset_end_to_valid_core_cycles %0.1f", real'(max_reset_to_valid_ps) / CORE_PS);
     $display("FIGURE core_loads %0d generations %0d", loads, set_list.size());
     $display("FIGURE held_set_margin_ps before %0d after %0d", min_held_before, min_held_after);
