@@ -19,6 +19,9 @@ rst_cfg_n  asynchronous, active low  resets the clk_cfg domain
 
 In scan shift (mode ``shift``) both clock ports run at 10 ns.
 
+``clk_cfg`` can stop between register accesses once APPLY_PENDING reads 0.
+Both clocks run while a reset acts.
+
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. The reset of a domain *starts* at the first rising edge of its
 clock after its reset port falls, and *ends* three rising edges after the port
@@ -83,7 +86,7 @@ cfg_we          in  1     clk_cfg  1 for a write
 cfg_addr        in  6     clk_cfg  register word address
 cfg_wdata       in  32    clk_cfg  write data
 cfg_ack         out 1     clk_cfg  access done, one cycle
-cfg_rdata       out 32    clk_cfg  read data while ``cfg_ack`` is 1, else 0
+cfg_rdata       out 32    clk_cfg  read data while ``cfg_ack`` is 1 for a read, else 0
 test_mode       in  1     none     0 in functional mode
 scan_en         in  1     none     0 in functional mode
 scan_in         in  16    none     scan chain inputs
@@ -91,7 +94,8 @@ scan_out        out 16    none     scan chain outputs
 =============== === ===== ======== ===============================================
 
 In functional mode ``test_mode`` and ``scan_en`` are 0, ``scan_in`` is ignored
-and ``scan_out`` carries no information.
+and ``scan_out`` carries no information. In shift mode ``desc_valid``,
+``fill_valid`` and ``cfg_req`` are held at 0.
 
 Valid and ready
 ~~~~~~~~~~~~~~~
@@ -248,7 +252,9 @@ for exactly one cycle, in the second cycle of the access. The one exception is a
 read of OOW_COUNT after a configuration reset, which is acknowledged only once a
 copy of the count taken after that reset has arrived (within 24 ``clk_cfg``
 cycles of the reset's end). A write takes effect when the access ends. Read data
-is on ``cfg_rdata`` in the cycle in which ``cfg_ack`` is 1.
+is on ``cfg_rdata`` in the cycle in which ``cfg_ack`` is 1. A request held
+through a configuration reset starts its access in the first cycle after the
+reset ends.
 
 Registers
 ~~~~~~~~~
@@ -280,7 +286,9 @@ CTRL, ORIGIN_CUR, ORIGIN_HIST, ROTATION and TRANSLATION together are the
 *settings*. Writing them changes nothing in the sampling. Writing 1 to
 COMMAND.APPLY sends the whole set to the core, which uses it for every head
 that starts after it has arrived. APPLY_PENDING is 1 from the end of the write
-until the core has taken the set. A head always uses one complete set, either
+until the core has taken the set. It returns to 0 within 20 ``clk_cfg`` cycles
+of the later of the write and the end of the last reset, while both clocks
+run. A head always uses one complete set, either
 the reset set or the set of one apply, never a mixture.
 
 The exact head at which a new set takes effect depends on the clocks, so the
@@ -302,8 +310,9 @@ Out-of-window counter
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core looks at four current points per head, and at four history points per
-head while history is enabled, and counts each point once per head. Which of
-them it counts depends on the release:
+head while history is enabled, and counts each point once per head. A head's
+points reach the count within 12 ``clk_core`` cycles of the head's start. Which
+of them it counts depends on the release:
 
 =========== ===================================================================
 Release     Points counted
