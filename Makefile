@@ -535,14 +535,15 @@ test:
 
 # continuous integration, the levels side by side
 # Frozen levels (1.0 and ECO1): model tests, lock, design, bench and fault checks, the four-state
-# reset simulation and the crossing unit testbench. The eight-lane derivative: lock, design, bench,
-# coverage, mutants and faults, the reset simulation at eight lanes, and the only flow run, through
-# placement, with its own floorplan checks, scan shift through every chain and the early sign-off run.
+# reset simulation and the crossing unit testbench, and the early sign-off run of each on its
+# synthesized netlist. The eight-lane derivative: lock, design, bench, coverage, mutants and faults,
+# the reset simulation at eight lanes, and the only flow run, through placement, with its own
+# floorplan checks, scan shift through every chain and the early sign-off run.
 ci: lanes8-source
 	@mkdir -p build/ci
-	$(MAKE) -j 2 --output-sync=target ci-frozen ci-lanes8 NUM_CORES=$(NUM_CORES)
+	$(MAKE) -j 3 --output-sync=target ci-frozen ci-lanes8 ci-early NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci-frozen ci-lanes8
+.PHONY: ci-frozen ci-lanes8 ci-early
 ci-frozen:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,faults -j 4 --out build/ci/function
@@ -558,6 +559,14 @@ ci-lanes8:
 	$(LANES8_MAKE) place
 	$(LANES8_MAKE) scan-sim
 	signoff run signoff/$(DESIGN)_lanes8.toml --early $(LANES8_FLOW)/place/$(DESIGN).odb --out build/ci/lanes8_early
+
+# Placing 1.0 as well would take CI well past its 20 minutes, so the frozen levels are judged on
+# their netlists, which leaves their taps unjudged.
+ci-early:
+	$(MAKE) synth
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/synth/$(DESIGN).v --out build/ci/early
+	$(MAKE) eco1-synth
+	signoff run signoff/$(DESIGN)_eco1.toml --early $(ECO1_DIR)/synth/$(DESIGN).v --out build/ci/eco1_early
 
 clean:
 	rm -rf $(BUILD) build/test
