@@ -8,7 +8,7 @@ now in the design, and the testbench run or flow run that covers it. Cycle
 numbers count from the accept of a descriptor. Bench runs are named by their
 ``+test`` argument.
 
-Each serious finding (R1 to R6 and S1 to S5) also has a patch in
+Each serious finding (R1 to R6, S1 to S5 and D15) also has a patch in
 ``tests/faults/`` that takes its fix out of the RTL in the most direct way. The
 sign-off configuration lists them as faults, and the faults check plants each
 one in a copy of the project and sees the bench fail. The runs that fail are
@@ -21,7 +21,8 @@ copy of the sources, with P1 and the ECO1 fault, and four faults of the
 eight-lane schedule (a result reservation one beat short, a start that waits
 for a fifth free beat, and ``res_last`` and the bank group decoded from the
 four-lane slot bits). Each of the seventeen failed the bench at eight lanes
-in run faults-l8-2.
+in run faults-l8-2. D15 is caught by the crossing testbench alone, which its
+fault entry runs at both levels.
 
 Plan review
 -----------
@@ -470,3 +471,23 @@ been added. Edges count from the accept of head N at edge 0.
        stopped at +2.63 ps; lanes8-hold-5 (new rule) made four changes in one
        round and read +3.62 ps at FF in the functional mode, with at least
        26.6 ps of setup room left at SS (``runs/release_2_0.rst``).
+   * - D15
+     - serious
+     - ``rst_core_n`` falls 5 to 8 ns before the ``clk_cfg`` edge at which a
+       COMMAND write of APPLY (or CLEAR_COUNT alone) ends, and ``rst_cfg_n``
+       falls after that edge and within 8 ns of ``rst_core_n``. At the next
+       edge the transfer of the written set starts, ``settings_needed`` rises
+       and the configuration reset begins, all together. The request and the
+       copy of the need reach the core at once, so the core, still without
+       settings, loads the pre-reset set and accepts descriptors with it for
+       about 36 ns before the reset set arrives.
+     - The held set carries ``held_answer``, the value of
+       ``settings_needed`` before the transfer's first edge. A core without
+       settings loads only a set that carries it and acknowledges any other
+       request without a load. ``held_answer`` takes the held set's crossing
+       bound in the SDC.
+     - ``command_reset`` of the crossing testbench (``make cdc-sim``) sweeps
+       ``rst_core_n`` up to 8 ns ahead of both kinds of write. On the RTL
+       before the fix 108 of 108 runs failed, and after it 108 of 108 pass.
+       The fault entry ``d15_answer_from_arriving_need`` plants the need as it
+       arrives in place of the registered one, at 1.x and at eight lanes.

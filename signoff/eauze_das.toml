@@ -137,6 +137,24 @@ fails = "bench"
 patch = "tests/faults/s5_held_set_reset.patch"
 fails = "bench"
 
+# D15: the answer mark follows the need as it arrives, so a core without settings takes the
+# pre-reset set when a COMMAND write ends just before a configuration reset. The locked
+# bench has no such reset timing, so the crossing testbench runs its command_reset test
+# alone, and the command fails unless it passes.
+[[fault]]
+name = "d15_answer_from_arriving_need"
+patch = "tests/faults/d15_answer_from_arriving_need.patch"
+command = '''
+mkdir -p build/cdc_fault && \
+verilator --binary --timing --assert -j 1 --timescale 1ps/10fs -Wno-fatal -Wno-lint -Wno-style \
+  --top-module cfg_cdc_tb -Mdir build/cdc_fault rtl/das_pkg.sv rtl/das_sync.sv rtl/das_clock_gate.sv rtl/das_reset_sync.sv rtl/das_regs.sv rtl/das_cfg_cdc.sv \
+  tests/cdc/cfg_cdc_tb.sv > build/cdc_fault/build.log 2>&1 && \
+build/cdc_fault/Vcfg_cdc_tb +only=command_reset +seed=1 +verilator+seed+1 > build/cdc_fault/run.log; \
+cat build/cdc_fault/run.log; \
+grep -q "^BENCH PASS$" build/cdc_fault/run.log
+'''
+says = "core held a set other than the reset set before it arrived"
+
 # P1: the operand stages of both pipelines are clocked whenever a head is active, so held
 # slots still load their operands. Results do not change, so only the operand-hold checks
 # catch it. They read registers inside the design, which the bench check forbids, so this

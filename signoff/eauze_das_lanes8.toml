@@ -142,6 +142,24 @@ fails = "bench"
 patch = "tests/faults/lanes8_s5_held_set_reset.patch"
 fails = "bench"
 
+# D15: the answer mark follows the need as it arrives, so a core without settings takes the
+# pre-reset set when a COMMAND write ends just before a configuration reset. The locked
+# bench has no such reset timing, so the crossing testbench runs its command_reset test
+# alone, and the command fails unless it passes.
+[[fault]]
+name = "d15_answer_from_arriving_need"
+patch = "tests/faults/lanes8_d15_answer_from_arriving_need.patch"
+command = '''
+mkdir -p build/lanes8/cdc_fault && \
+verilator --binary --timing --assert -j 1 --timescale 1ps/10fs -Wno-fatal -Wno-lint -Wno-style \
+  --top-module cfg_cdc_tb -Mdir build/lanes8/cdc_fault build/eco1/src/rtl/das_pkg.sv build/eco1/src/rtl/das_sync.sv build/eco1/src/rtl/das_clock_gate.sv build/eco1/src/rtl/das_reset_sync.sv build/eco1/src/rtl/das_regs.sv build/eco1/src/rtl/das_cfg_cdc.sv \
+  tests/cdc/cfg_cdc_tb.sv > build/lanes8/cdc_fault/build.log 2>&1 && \
+build/lanes8/cdc_fault/Vcfg_cdc_tb +only=command_reset +seed=1 +verilator+seed+1 > build/lanes8/cdc_fault/run.log; \
+cat build/lanes8/cdc_fault/run.log; \
+grep -q "^BENCH PASS$" build/lanes8/cdc_fault/run.log
+'''
+says = "core held a set other than the reset set before it arrived"
+
 # ECO1: a point outside the window counts whatever its weight, as in release 1.0 (OOW_COUNT
 # over its bound in ten runs, all but idle and apply, run faults-l8-2). Its patch already
 # names the release 1.1 copy.
