@@ -59,13 +59,17 @@ restore_bank_hold_uncertainty
 # about what one HB4xp67 takes there.
 set hold_cells 0
 set hold_master HB4xp67_ASAP7_75t_L
+
+# endpoints by name: an inserted buffer leaves earlier path objects stale
+set hold_pins {}
 foreach path_end [find_timing_paths -scenes ff -path_delay min -slack_max 0 -group_path_count 50 \
                     -endpoint_path_count 1] {
   set pin [get_property $path_end endpoint]
-  if {[get_property $pin is_port]} {
-    continue
+  if {![get_property $pin is_port]} {
+    lappend hold_pins [get_full_name $pin]
   }
-  set pin_name [get_full_name $pin]
+}
+foreach pin_name $hold_pins {
   for {set count 0} {$count < 3} {incr count} {
     set hold [get_property [find_timing_paths -to [get_pins $pin_name] -scenes ff -path_delay min] slack]
     set setup [get_property [find_timing_paths -to [get_pins $pin_name] -scenes ss -path_delay max] slack]
