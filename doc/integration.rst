@@ -9,12 +9,13 @@ alike. What the ports do is defined in the Eauze-DAS interface, and how the
 block works in the Eauze-DAS specification. Release 2.0, the eight-lane
 derivative, is covered in its own section (`Release 2.0 (eight lanes)`_).
 
-The figures below come from the closing run, closing-3: ``make signoff
-NUM_CORES=8`` from a clean checkout of commit ff11c30, whose sign-off command
-was run again at commit 1e16a19 (which only removes pending rows) on the same
-layout. Its sign-off state and what stays open are in `Open items`_. Every
-table of figures names its run; those of release 1.1 come from run closing-5
-(section Release 1.1). Figures that rest on the SRAM's typical-only
+Release 1.0.1 is release 1.0 with the settings crossing mended (the
+Eauze-DAS design review, item D15). The figures below are those of its layout,
+from run signoff-all-5: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
+from a clean checkout of commit a47e754 with an empty ``build/``. Its sign-off
+state and what stays open are in `Open items`_. Every table of figures names
+its run, and those of release 1.1.1, the ECO on this layout, come from the same
+run (`Release 1.1 (ECO1)`_). Figures that rest on the SRAM's typical-only
 Liberty are marked as estimates.
 
 Abstract
@@ -26,12 +27,12 @@ Outline
 The die includes a 4.32 um margin on every side, which holds the core ring.
 The macro's origin is its lower left corner.
 
-=========== ============ ============ ============ =========
+=========== ============ ============ ============ =============
 Outline     Width        Height       Area         Run
-=========== ============ ============ ============ =========
-Die         198.396 um   127.440 um   25,283.6 um2 closing-3
-Core        189.756 um   118.800 um   22,543.0 um2 closing-3
-=========== ============ ============ ============ =========
+=========== ============ ============ ============ =============
+Die         198.396 um   127.440 um   25,283.6 um2 signoff-all-5
+Core        189.756 um   118.800 um   22,543.0 um2 signoff-all-5
+=========== ============ ============ ============ =============
 
 Pins
 ~~~~
@@ -63,7 +64,7 @@ From north to south the west edge carries the current-map offsets
 pins sit above the current-map banks. The pins of scan chain 15, the
 ``clk_cfg`` chain, sit beside the register port. The other chains alternate
 input and output from chain 0 eastward. The counts and positions were read from
-the LEF and the database of run closing-3. The LEF also has the supply pins ``VDD``
+the LEF and the database of run signoff-all-5. The LEF also has the supply pins ``VDD``
 and ``VSS``, 72 shapes each on M9 (`Power grid`_).
 
 Routing blockage
@@ -79,20 +80,20 @@ must be planned for it. The supply via stacks pass through M2 to M8.
 Layer Use inside the block                           Signal wire  In the LEF
 ===== ============================================== ============ ================
 M1    cell rails, cell pins                          0 um         obstructed
-M2    signals                                        97,313 um    obstructed
-M3    signals                                        94,247 um    obstructed
-M4    signals, SRAM pins and supply stripes, west    40,827 um    obstructed, pins
+M2    signals                                        100,173 um   obstructed
+M3    signals                                        95,786 um    obstructed
+M4    signals, SRAM pins and supply stripes, west    41,820 um    obstructed, pins
       and east pins
-M5    signals, north and south pins                  14,589 um    obstructed, pins
-M6    signals                                        23,112 um    obstructed
-M7    signals                                        168 um       obstructed
+M5    signals, north and south pins                  14,920 um    obstructed, pins
+M6    signals                                        24,950 um    obstructed
+M7    signals                                        304 um       obstructed
 M8    core ring (north and south sides), via pads    0 um         obstructed
 M9    supply straps, core ring (east and west        0 um         obstructed, pins
       sides)
 Pad   not used                                       0 um         free
 ===== ============================================== ============ ================
 
-The wire lengths are sign-off's routing figures of run closing-3.
+The wire lengths are sign-off's routing figures of run signoff-all-5.
 
 Power grid
 ~~~~~~~~~~
@@ -104,21 +105,21 @@ north and south sides of the core ring, because M8 runs parallel to the rails
 and pdngen drops any stack that would pass through an M8 shape. The straps and
 ring sides on M9 are the supply pins.
 
-======================== =============== ================ ======================= =========
+======================== =============== ================ ======================= =============
 Shape                    Width           Pitch, each net  Position (um)           Run
-======================== =============== ================ ======================= =========
-M9 straps, VSS           0.60 um         2.70 um, 70      left edges x 5.37 to    closing-3
+======================== =============== ================ ======================= =============
+M9 straps, VSS           0.60 um         2.70 um, 70      left edges x 5.37 to    signoff-all-5
                                                           191.67, y 1.30 to
                                                           126.14
-M9 straps, VDD           0.60 um         2.70 um, 70      left edges x 6.72 to    closing-3
+M9 straps, VDD           0.60 um         2.70 um, 70      left edges x 6.72 to    signoff-all-5
                                                           193.02, y 1.30 to
                                                           126.14
-M9 ring, VDD             0.96 um         \-               x 1.30 and 196.136      closing-3
-M9 ring, VSS             0.96 um         \-               x 2.76 and 194.676      closing-3
-M8 ring, VDD             0.96 um         \-               y 1.30 and 125.18       closing-3
-M8 ring, VSS             0.96 um         \-               y 2.76 and 123.72,      closing-3
+M9 ring, VDD             0.96 um         \-               x 1.30 and 196.136      signoff-all-5
+M9 ring, VSS             0.96 um         \-               x 2.76 and 194.676      signoff-all-5
+M8 ring, VDD             0.96 um         \-               y 1.30 and 125.18       signoff-all-5
+M8 ring, VSS             0.96 um         \-               y 2.76 and 123.72,      signoff-all-5
                                                           broken over the banks
-======================== =============== ================ ======================= =========
+======================== =============== ================ ======================= =============
 
 VSS and VDD straps alternate, 1.35 um apart from center to center. The 70
 straps and 2 ring sides of each net make its 72 pin shapes.
@@ -141,22 +142,23 @@ feeding each net over all 72 of its M9 pin shapes as ideal sources. The drops
 of the two levels add, and the top's grid up to the block's straps has what is
 left.
 
-=============================== ================= ================= =========
+=============================== ================= ================= =============
 Figure                          VDD               VSS               Run
-=============================== ================= ================= =========
+=============================== ================= ================= =============
 Limit, both levels together     3%                3%
-Block's own drop (estimate)     0.63% (4.41 mV)   0.79% (5.52 mV)   closing-3
-Left for the top                2.37%             2.21%             closing-3
-Power in the analysis           64.6 mW           64.6 mW           closing-3
-=============================== ================= ================= =========
+Block's own drop (estimate)     0.57% (4.00 mV)   0.85% (5.98 mV)   signoff-all-5
+Left for the top                2.43%             2.15%             signoff-all-5
+Power in the analysis           64.6 mW           64.6 mW           signoff-all-5
+=============================== ================= ================= =============
 
 The analysis ran at TT (0.70 V) with sign-off's own workload, and the power
 includes the SRAMs' 48.1 mW, which is the typical-only Liberty plus 3 mW for
-each bank. The worst VDD point is at ``bank_clock_delay_0`` (81.08, 45.63 um),
-in the middle band, and the worst VSS point at ``bank_clock_head_2`` (117.61,
-4.86 um), beside the clock pins on the south edge. Because the
-block's figure treats each M9 strap as ideal along its whole length, the drop
-along the straps between the top's V9 arrays counts against the top's share.
+each bank. The worst VDD point is at ``clkbuf_1_0_0_clk_core_split101``
+(57.13, 68.31 um), in the middle band, and the worst VSS point at
+``place1905`` (53.24, 119.34 um), beside the west end of the current-map bank
+row near the north edge. Because the block's figure treats each M9 strap as
+ideal along its whole length, the drop along the straps between the top's V9
+arrays counts against the top's share.
 
 Clocks
 ------
@@ -170,35 +172,35 @@ that lies furthest from the clock's mean arrival, against 5% of the period.
 Shift mode uses the same tree. Its arrivals equal the functional ones and only
 its limit is wider.
 
-=========== ====== ===== ========= =============== ======== ===================== =========
+=========== ====== ===== ========= =============== ======== ===================== =============
 Clock       Corner Mode  Mean      Earliest to     Skew     Port registers, worst Run
                          insertion latest                   from mean (limit)
-=========== ====== ===== ========= =============== ======== ===================== =========
-clk_core    SS     func  355.6 ps  327.9 to 390.9  63.0 ps  35.2 ps (47.2)        closing-3
-clk_core    TT     func  265.8 ps  248.0 to 293.8  45.8 ps  28.0 ps (47.2)        closing-3
-clk_core    FF     func  216.1 ps  200.8 to 239.7  38.9 ps  23.6 ps (47.2)        closing-3
-clk_core    SS     shift 355.6 ps  327.9 to 390.9  63.0 ps  35.2 ps (500)         closing-3
-clk_core    TT     shift 265.8 ps  248.0 to 293.8  45.8 ps  28.0 ps (500)         closing-3
-clk_core    FF     shift 216.1 ps  200.8 to 239.7  38.9 ps  23.6 ps (500)         closing-3
-clk_cfg     SS     func  138.1 ps  131.6 to 147.0  15.4 ps  6.5 ps (200)          closing-3
-clk_cfg     TT     func  102.9 ps  98.4 to 109.0   10.6 ps  4.6 ps (200)          closing-3
-clk_cfg     FF     func  83.5 ps   79.8 to 88.2    8.4 ps   3.7 ps (200)          closing-3
-clk_cfg     SS     shift 138.1 ps  131.6 to 147.0  15.4 ps  6.5 ps (500)          closing-3
-clk_cfg     TT     shift 102.9 ps  98.4 to 109.0   10.6 ps  4.6 ps (500)          closing-3
-clk_cfg     FF     shift 83.5 ps   79.8 to 88.2    8.4 ps   3.7 ps (500)          closing-3
-=========== ====== ===== ========= =============== ======== ===================== =========
+=========== ====== ===== ========= =============== ======== ===================== =============
+clk_core    SS     func  333.8 ps  297.6 to 390.1  92.5 ps  35.7 ps (47.2)        signoff-all-5
+clk_core    TT     func  250.7 ps  225.3 to 290.1  64.8 ps  30.5 ps (47.2)        signoff-all-5
+clk_core    FF     func  204.1 ps  184.5 to 235.5  51.0 ps  27.7 ps (47.2)        signoff-all-5
+clk_core    SS     shift 333.8 ps  297.6 to 390.1  92.5 ps  35.7 ps (500)         signoff-all-5
+clk_core    TT     shift 250.7 ps  225.3 to 290.1  64.8 ps  30.5 ps (500)         signoff-all-5
+clk_core    FF     shift 204.1 ps  184.5 to 235.5  51.0 ps  27.7 ps (500)         signoff-all-5
+clk_cfg     SS     func  139.4 ps  131.0 to 149.2  18.2 ps  8.4 ps (200)          signoff-all-5
+clk_cfg     TT     func  103.8 ps  97.8 to 110.8   13.0 ps  6.1 ps (200)          signoff-all-5
+clk_cfg     FF     func  84.2 ps   79.2 to 89.7    10.5 ps  5.0 ps (200)          signoff-all-5
+clk_cfg     SS     shift 139.4 ps  131.0 to 149.2  18.2 ps  8.4 ps (500)          signoff-all-5
+clk_cfg     TT     shift 103.8 ps  97.8 to 110.8   13.0 ps  6.1 ps (500)          signoff-all-5
+clk_cfg     FF     shift 84.2 ps   79.2 to 89.7    10.5 ps  5.0 ps (500)          signoff-all-5
+=========== ====== ===== ========= =============== ======== ===================== =============
 
 The figures are those of ``make clock-targets CLOCK_TARGETS_STAGE=final`` on
-the final database of run closing-3, over 4,915 ``clk_core`` and 305 ``clk_cfg``
-registers. The worst port register of ``clk_core`` is ``u_fuse.read_select[18]``
-(result port) at every corner; sign-off's own port skew check read the same
-35.2, 28.0 and 23.6 ps. The eight SRAM clock pins are left out of these
+the final database of run signoff-all-5, over 4,913 ``clk_core`` and 306
+``clk_cfg`` registers. The worst port register of ``clk_core`` is
+``u_fuse.count[3]`` (result port) at every corner; sign-off's own port skew
+check read the same 35.7, 30.5 and 27.7 ps. The eight SRAM clock pins are left out of these
 figures; their branches run from the clock root through delay chains matched,
 at FF, to the registers that feed each bank.
 
 Because the block's port budgets count from the mean arrival, the top must
 clock the registers that talk to a copy as if they sat at that mean. At SS, for
-example, the top's ``clk_core`` must reach the block's pin 355.6 ps before
+example, the top's ``clk_core`` must reach the block's pin 333.8 ps before
 those registers. The Liberty views give the tree's earliest and latest arrival
 as the clock pin's minimum and maximum clock tree path. The two clocks are
 asynchronous in functional mode, and every crossing between them is handled
@@ -210,9 +212,9 @@ Port budgets
 The block was closed to these delays outside it, each counted from the mean
 arrival of the port's clock at the block's registers. That reference is
 measured on the layout, and the hand-off SDC writes it out as the clock pin of
-one register near the mean (``u_interp_cur.sample[47]`` for ``clk_core`` and
-``u_regs.settings[22]`` for ``clk_cfg`` in the functional view of run
-closing-3). Every minimum
+one register near the mean (``u_intake.cur_y[3]`` for ``clk_core`` and
+``u_regs.settings[23]`` for ``clk_cfg`` in the functional view of run
+signoff-all-5). Every minimum
 delay is 0, so inputs may change from the mean arrival onward, and the block's
 outputs hold their value at least until then.
 
@@ -310,18 +312,18 @@ lockup latch. The chains were stitched by clock leaf in the clock tree stage.
 A chain inverts once at each flop (the ASAP7 scan flop has only ``QN``), so a
 chain with an odd number of flops returns its ``scan_in`` bits inverted.
 
-============================ ======== ====== ========== ============ =========
+============================ ======== ====== ========== ============ =============
 Chains                       Clock    Flops  Polarity   Shift time   Run
                                       each              at 100 MHz
-============================ ======== ====== ========== ============ =========
-0, 2, 4, 6, 8, 10, 12        clk_core 327    inverted   3.27 us      closing-3
-1, 3, 5, 7, 9, 11, 13, 14    clk_core 328    true       3.28 us      closing-3
-15                           clk_cfg  303    inverted   3.03 us      closing-3
-============================ ======== ====== ========== ============ =========
+============================ ======== ====== ========== ============ =============
+0, 1, 3, 5, 6, 8, 10, 11, 13 clk_core 327    inverted   3.27 us      signoff-all-5
+2, 4, 7, 9, 12, 14           clk_core 328    true       3.28 us      signoff-all-5
+15                           clk_cfg  304    true       3.04 us      signoff-all-5
+============================ ======== ====== ========== ============ =============
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those of
 ``make scan-sim SCAN_SIM_STAGE=final``, which shifted every chain of the final
-netlist of run closing-3 and passed with the SRAMs unchanged. A full load takes 328
+netlist of run signoff-all-5 and passed with the SRAMs unchanged. A full load takes 328
 shift cycles. The four reset synchronizer flops are in no chain, because they
 have an asynchronous reset and no scan twin.
 
@@ -343,23 +345,23 @@ Power
 
 The figures are the power of one copy at the typical corner (TT, 0.70 V,
 25 C) with extracted wires, from the bench's three runs on the final netlist
-of run closing-3 (``make power-targets TARGETS_STAGE=final``), as described in the run record Power at idle, partial and full
+of run signoff-all-5 (``make power-targets TARGETS_STAGE=final``), as described in the run record Power at idle, partial and full
 load. Every SRAM figure rests on the SRAM's typical-only Liberty, which charges
 each bank on every clock edge, and is an estimate.
 
-============= ========= ============= ============ ============= =============== =========
+============= ========= ============= ============ ============= =============== =============
 Load          Bench run Standard      Of full load SRAMs         Copy total      Run
                         cells                      (estimate)    (estimate)
-============= ========= ============= ============ ============= =============== =========
-full load     workload  17.54 mW      100%         23.89 mW      41.43 mW        closing-3
-idle          idle      2.54 mW       14.5%        23.85 mW      26.40 mW        closing-3
-partial load  sparse    10.02 mW      57.1%        23.87 mW      33.90 mW        closing-3
-============= ========= ============= ============ ============= =============== =========
+============= ========= ============= ============ ============= =============== =============
+full load     workload  17.40 mW      100%         23.89 mW      41.29 mW        signoff-all-5
+idle          idle      2.37 mW       13.6%        23.85 mW      26.23 mW        signoff-all-5
+partial load  sparse    9.89 mW       56.8%        23.87 mW      33.76 mW        signoff-all-5
+============= ========= ============= ============ ============= =============== =============
 
-Four copies at full load draw about 166 mW at TT (estimate). Full load is one
+Four copies at full load draw about 165 mW at TT (estimate). Full load is one
 query-head every 32 cycles, and partial load one descriptor every 64 cycles.
 For the top's IR-drop analysis sign-off takes each copy at its own run's power,
-64.6 mW in closing-3, which includes 3 mW for each bank on top of the SRAM
+64.6 mW in signoff-all-5, which includes 3 mW for each bank on top of the SRAM
 Liberty.
 
 Hand-off views
@@ -391,8 +393,8 @@ because with several loaded the fast model took the slow clock-to-output. Its
 constraints are the functional SDC less ``set_driving_cell``, which would
 otherwise be counted into every arc of the clock port, and they are kept beside
 it as ``eauze_das_CORNER.model.sdc``. The SPEF comes from one extraction with
-the kit's rules and serves every corner. The views in ``build/flow/views/`` at
-the time of writing are those of run closing-3.
+the kit's rules and serves every corner. The views that these notes describe
+are those that run signoff-all-5 wrote to ``build/flow/views/``.
 
 The kit has no GDS for ``fakeram_256x64``, so the eight banks are empty cells
 in the block's GDS, and the top's stream-out must allow that cell to stay
@@ -409,16 +411,16 @@ flat timing run of the top with the block's netlist and each copy's SPEF
 Release 1.1 (ECO1)
 ------------------
 
-Release 1.1 is release 1.0 with one functional change, made as an ECO on the
-1.0 layout: OOW_COUNT no longer counts points whose weight is 0 (the Eauze-DAS
-interface, Out-of-window counter). Ports, pins, outline, the place of every 1.0
-cell and the clock tree are those of release 1.0, so a top built on the 1.0
-views takes the 1.1 views in their place without other changes. Two gates were
-added in front of the two ``outside`` flops, and 78 spare groups were placed
-for the next change. Only the nets whose pins changed were routed again, and
-every other wire is the 1.0 wire (``runs/eco1.rst``).
+Release 1.1.1 is release 1.0.1 with one functional change, made as an ECO on
+the 1.0.1 layout: OOW_COUNT no longer counts points whose weight is 0 (the
+Eauze-DAS interface, Out-of-window counter). Ports, pins, outline, the place of
+every 1.0.1 cell and the clock tree are those of release 1.0.1, so a top built
+on the 1.0.1 views takes the 1.1.1 views in their place without other changes.
+Two gates were added in front of the two ``outside`` flops, and 79 spare groups
+were kept for the next change. Only the nets whose pins changed were routed
+again, and every other wire is the 1.0.1 wire (``runs/eco1.rst``).
 
-``make eco1-views`` builds ECO1 on a release 1.0 database that ``make views``
+``make eco1-views`` builds ECO1 on a release 1.0.1 database that ``make views``
 has built, and writes its views under ``build/eco1/``:
 
 ======================= ============================================== ====================
@@ -437,8 +439,8 @@ SDC, functional mode    ``build/eco1/views/eauze_das_func.sdc``        ``make ec
 SDC, scan shift mode    ``build/eco1/views/eauze_das_shift.sdc``       ``make eco1-views``
 ======================= ============================================== ====================
 
-They are written by the same scripts as the 1.0 views, each Liberty model in a
-session with its own corner only.
+They are written by the same scripts as the 1.0.1 views, each Liberty model in
+a session with its own corner only.
 
 Spare cells
 ~~~~~~~~~~~
@@ -461,28 +463,31 @@ BUFx2_ASAP7_75t_R   1     buffer
 SDFHx1_ASAP7_75t_R  1     scan flop, output QN
 =================== ===== ====================================================
 
-A group's nine cells stand side by side in one row, on free sites that no 1.0
-M2 wire crosses, because the flop has M2 in its layout and every input is
-reached on M2. Such stretches lie where the 1.0 cells are sparse, so the groups
-sit mostly beside the core's edges and the banks, and only one lies in the
-dense band between the two rows of banks. Over the standard-cell area the
-nearest group is 13 um away at the median and at most 42 um (Manhattan, at the
-west edge of that band), so a change in the band must route that far.
+A group's nine cells stand side by side in one row, on free sites that no
+1.0.1 M2 wire crosses, because the flop has M2 in its layout and every input is
+reached on M2. Such stretches lie where the 1.0.1 cells are sparse, so every
+group sits level with one of the two rows of banks, beside the core's edges and
+the banks. None lies between y 46.32 and 81.12 um, the height of the dense
+band between the rows. Over the standard-cell area, taken as every site of the
+placement rows, the nearest group is 15 um away at the median and at most
+53 um (Manhattan). The farthest point lies east of the banks at the height of
+the band (x 163, y 62 um). Inside the band itself a point is at most 36 um from
+a group, at the band's west edge, so a change in the band must route that far.
 
-=================================================== ====== ==========
-Region                                              Groups Run
-=================================================== ====== ==========
-West of the banks (x below 55 um)                   30     closing-5
-East of the banks (x above 143.5 um)                22     closing-5
-Channels between the banks, north and south rows    25     closing-5
-Band between the two rows of banks (y 46 to 81 um)  1      closing-5
-=================================================== ====== ==========
+======================================================== ====== =============
+Region                                                   Groups Run
+======================================================== ====== =============
+West of the banks (x below 55 um)                        29     signoff-all-5
+East of the banks (x above 143.5 um)                     23     signoff-all-5
+Channels between the banks, north and south rows         27     signoff-all-5
+Band between the two rows of banks (y 46.32 to 81.12 um) 0      signoff-all-5
+======================================================== ====== =============
 
 ``build/eco1/flow/eco/eco1_markers.txt`` gives every spare cell's box, from
-which the table above is counted by each group's tie cell. Three of the 81
-groups placed were taken out again, because the router's check on the patched
-database found markers on their tie nets that could not be mended without
-moving 1.0 wires.
+which the table above is counted by each group's tie cell. One of the 80 groups
+placed (``spare_28``) was taken out again, because the router's check on the
+patched database found a marker on it that could not be mended without moving
+1.0.1 wires.
 
 Release 2.0 (eight lanes)
 -------------------------
@@ -692,11 +697,11 @@ Rate                             one head per 32 cycles one head per 16 cycles
 First beat after accept          20 cycles              16 cycles
 Die area                         25,283.6 um2           32,728.7 um2
 Supply pin shapes, each net      72                     82
-Copy at full load, TT (estimate) 41.43 mW               53.97 mW
+Copy at full load, TT (estimate) 41.29 mW               53.97 mW
 Sign-off power, TT (estimate)    64.6 mW                71.5 mW
-IR drop left, VDD / VSS          2.37% / 2.21%          2.25% / 1.77%
-``clk_core`` mean insertion, SS  355.6 ps               366.8 ps
-Hold at FF                       +8.9 ps                +3.62 ps
+IR drop left, VDD / VSS          2.43% / 2.15%          2.25% / 1.77%
+``clk_core`` mean insertion, SS  333.8 ps               366.8 ps
+Hold at FF                       +5.7 ps                +3.62 ps
 ================================ ====================== ======================
 
 The top must place its copies again for the new outline and pins, build its
@@ -710,23 +715,24 @@ parameter set to 8. The SRAM keeps its macro entry and the project's model.
 Open items
 ----------
 
-Run closing-3's sign-off, run again at commit 1e16a19, is recorded in the
-project's run record of closing-3. These stand in the list of open items
-(``signoff/pending``) or as known weaknesses of the final layout.
+Run signoff-all-5 is recorded in the project's run record Settings crossing
+after both resets. These stand in the list of open items (``signoff/pending``)
+or as known weaknesses of the final layout.
 
 ====================================== ===================================== ==================
 Item                                   Figure                                Run
 ====================================== ===================================== ==================
-Partial-load power                     57.1% of full load, against 45%       closing-3
+Partial-load power                     56.8% of full load, against 45%       signoff-all-5
                                        (standard cells, typical corner)
-Idle power, margin                     14.5% of full load, against 15%       closing-3
-Setup margin at SS                     +5.4 ps, on an input port path        closing-3
-                                       (``desc_data[338]``)
-Hold margin at FF                      +8.9 ps                               closing-3
-DRC coverage                           52 of the 260 windows that the deck   closing-3
+Idle power, margin                     13.6% of full load, against 15%       signoff-all-5
+Setup margin at SS                     +6.2 ps, on an input port path        signoff-all-5
+                                       (``desc_data[256]``)
+Hold margin at FF                      +5.7 ps, ``desc_valid`` to            signoff-all-5
+                                       ``u_intake.desc_ready_reg/D``
+DRC coverage                           52 of the 260 windows that the deck   signoff-all-5
                                        draws
-Spare groups in the band between the   1 of 78, the nearest up to 42 um away closing-5
-bank rows (release 1.1)
+Spare groups at the height of the band 0 of 79, the nearest up to 53 um away signoff-all-5
+between the bank rows (release 1.1.1)
 Flat timing of the top                 not run
 Top power grid against the abstract    not built
 Hold margin at FF (release 2.0)        +3.62 ps, ``desc_valid`` to           lanes8-release-2
@@ -742,5 +748,5 @@ The partial-load target cannot be met at four lanes, because one descriptor
 every 64 cycles is half the full rate, as derived in the Eauze-DAS
 specification, section Power at idle and partial load. Flat timing of a top
 can read hold inside a block a few picoseconds worse than the block alone; the
-block keeps 8.9 ps at FF and 14.1 ps at SS and TT, and a top's flat run should
-confirm them.
+block keeps 5.7 ps at FF, 10.0 ps at SS and 12.6 ps at TT, and a top's flat run
+should confirm them.

@@ -62,6 +62,12 @@ lanes8-hold-3    78d3d92  hold stage        \-       \-        +2.63    \-      
 lanes8-hold-5    291098e  hold stage        \-       \-        +3.62    \-       \-    4 flavour changes   `release_2_0.rst`_
 lanes8-release-2 291098e  release sign-off  +24.95   0.0       +3.62    \-       0     86,624 cells        `release_2_0.rst`_
 signoff-all-3    291098e  clean, 3 levels   +24.95   0.0       +3.62    \-       0     2.0 figures shown   `release_2_0.rst`_
+cdc-d15-old      1510ae3  crossing tb       \-       \-        \-       \-       \-    108 of 108 failed   `settings_crossing.rst`_
+cdc-d15          45bd16f  crossing tb       \-       \-        \-       \-       \-    108 of 108 passed   `settings_crossing.rst`_
+signoff-all-4    901b900  placement         -302.9   -9990.0   -11.9    \-       \-    stopped, SDC        `settings_crossing.rst`_
+faults-d15       f967d48  faults, 1.x, 2.0  \-       \-        \-       \-       \-    13 and 18 caught    `settings_crossing.rst`_
+signoff-all-5    a47e754  clean, 1.x        +6.24    0.0       +5.74    \-       0     50,242 cells        `settings_crossing.rst`_
+signoff-all-5    a47e754  ECO1 on 1.0.1     +6.24    0.0       +5.17    \-       0     50,257 cells        `settings_crossing.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -85,6 +91,7 @@ stopped at filler placement before writing its database.
 .. _lanes8_hold.rst: lanes8_hold.rst
 .. _clean_build.rst: clean_build.rst
 .. _release_2_0.rst: release_2_0.rst
+.. _settings_crossing.rst: settings_crossing.rst
 .. _place_timing.rst: place_timing.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst
@@ -131,6 +138,21 @@ up to date; its slack column is ECO1's, and 1.0's stayed at +5.4 ps.
 
 .. _sram_hold.rst: sram_hold.rst
 .. _clock_estimates.rst: clock_estimates.rst
+
+Cdc-d15-old is ``make cdc-sim`` with the ``command_reset`` test on the
+crossing RTL of 1510ae3, and cdc-d15 the same on 901b900. Signoff-all-4 is
+``make signoff`` from a clean checkout of 901b900, stopped after placement; its
+row is that placement, whose worst path ran from the new ``held_answer``
+without a crossing exception. Signoff-all-5 is ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` from a clean checkout of a47e754 with an empty
+``build/``. It built and signed off releases 1.0.1 and 1.1.1. Its 2.0 chain
+stopped in the route stage on a fault of that stage's script, and the chain
+was stopped by hand. Lanes8-run-6 is ``make lanes8-signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of a88c6fa, which mends that
+script, given signoff-all-5's derivative stages up to the clock tree, whose
+inputs are unchanged (each stage was found up to date). Its first detailed
+route ran beside the 1.0.1 ECO stage's after the lock that makes them take
+turns was released by hand, which changes no result.
 
 The project's own checks of utilization, Vt mix, gating share, port register
 skew, clock slew and idle and partial power on the placed and clock-tree

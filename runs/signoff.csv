@@ -3,36 +3,36 @@ eauze_das,bench_cycles_per_head,32
 eauze_das,bench_latency_cycles,20
 eauze_das,bench_load_end_ns,10005.9
 eauze_das,bench_load_start_ns,2188.47
-eauze_das,cell_area_um2,7354.09
+eauze_das,cell_area_um2,7317.38
 eauze_das,core_area_um2,22543
 eauze_das,die_area_um2,25283.6
-eauze_das,excepted_endpoints,748
+eauze_das,excepted_endpoints,752
 eauze_das,exceptions,12
-eauze_das,hold_slack_ns,0.008949
+eauze_das,hold_slack_ns,0.005742
 eauze_das,max_delays_ns,0.943
 eauze_das,period_ns,0.943
-eauze_das,power_mw,64.6085
-eauze_das,setup_slack_ns,0.005445
-eauze_das,synth_cells,50404
-eauze_das,timed_endpoints,22576
-eauze_das,wire_length_um,270257
+eauze_das,power_mw,64.5889
+eauze_das,setup_slack_ns,0.006244
+eauze_das,synth_cells,50242
+eauze_das,timed_endpoints,22572
+eauze_das,wire_length_um,277953
 eauze_das_eco1,bench_cycles_per_head,32
 eauze_das_eco1,bench_latency_cycles,20
 eauze_das_eco1,bench_load_end_ns,10005.9
 eauze_das_eco1,bench_load_start_ns,2188.47
-eauze_das_eco1,cell_area_um2,7425.91
+eauze_das_eco1,cell_area_um2,7390.12
 eauze_das_eco1,core_area_um2,22543
 eauze_das_eco1,die_area_um2,25283.6
-eauze_das_eco1,excepted_endpoints,748
+eauze_das_eco1,excepted_endpoints,752
 eauze_das_eco1,exceptions,12
-eauze_das_eco1,hold_slack_ns,0.008949
+eauze_das_eco1,hold_slack_ns,0.005174
 eauze_das_eco1,max_delays_ns,0.943
 eauze_das_eco1,period_ns,0.943
-eauze_das_eco1,power_mw,64.6085
-eauze_das_eco1,setup_slack_ns,0.006365
-eauze_das_eco1,synth_cells,50404
-eauze_das_eco1,timed_endpoints,22576
-eauze_das_eco1,wire_length_um,270491
+eauze_das_eco1,power_mw,64.589
+eauze_das_eco1,setup_slack_ns,0.006244
+eauze_das_eco1,synth_cells,50257
+eauze_das_eco1,timed_endpoints,22572
+eauze_das_eco1,wire_length_um,278208
 eauze_das_lanes8,bench_cycles_per_head,16
 eauze_das_lanes8,bench_latency_cycles,16
 eauze_das_lanes8,bench_load_end_ns,6083.06

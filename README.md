@@ -14,63 +14,67 @@ function at eight lanes, one query-head every 16 cycles, on a die of 226.152 x
 144.720 um. Releases 1.0 and 1.1 (`eauze_das`, `eauze_das_eco1`) are the
 four-lane grade it derives from, one query-head every 32 cycles on 198.396 x
 127.440 um; 1.1 changes one counting rule of 1.0 as an ECO on its layout.
+Releases 1.0.1, 1.1.1 and 2.0.1 are the same three levels with the settings
+crossing mended, so that after both resets the core takes the reset set first
+(Eauze-DAS design review, D15), and each is laid out anew.
 
-![release 2.0 layout](runs/release_2_0_layout.jpg)
+![release 1.0.1 layout](runs/release_1_0_1_layout.jpg)
 
 ## Targets and results
 
-| Target | Goal | 1.0 | 1.1 | 2.0 |
+| Target | Goal | 1.0.1 | 1.1.1 | 2.0.1 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, `--release` 29 (closing-3) | PASS, `--release` 30 (closing-5) | PASS, `--release` 30 (lanes8-release-2) |
-| Bench, gate simulation | twelve runs pass | 16 of 16; 24 of 24 | pass | 16 of 16; 24 of 24 |
-| Equivalence to synthesis and RTL | proved | pass | pass | pass |
-| Faults caught | every one | 12 of 12 | 1 of 1 (its own) | 17 of 17 |
-| Mutants, all / control | 85% / 70% | 96.7% / 100% | pass | 96.7% / 100% |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | pass | 100% / 100% |
-| Cycles per head; first beat | 32 (2.0: 16); 20 | 32; 20 | 32; 20 | 16; 16 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 (signoff-all-5) | PASS, 30 (signoff-all-5) | in layout |
+| Bench, gate simulation | twelve runs pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | in layout |
+| Equivalence to synthesis and RTL | proved | pass | pass | in layout |
+| Faults caught | every one | 12 of 12; 13 of 13 with D15 | 1 of 1 (its own) | in layout |
+| Mutants, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | in layout |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | in layout |
+| Cycles per head; first beat | 32 (2.0: 16); 20 | 32; 20 | 32; 20 | in layout |
 | Die area | 25,284 um2 (2.0: 32,729) | 25,283.6 um2 | 25,283.6 um2 | 32,728.7 um2 |
-| Setup, SS / TT / FF | no violation | +5.4 / +97.2 / +146.0 ps | +6.4 / +96.3 / +146.7 ps | +25.0 / +104.2 / +147.7 ps |
-| Hold, SS / TT / FF | no violation | +14.1 / +14.1 / +8.9 ps | +14.2 / +14.2 / +8.9 ps | +14.9 / +10.3 / +3.6 ps |
-| Port register skew, SS / TT / FF | 47.15 ps | 35.2 / 28.0 / 23.6 ps | 35.2 / 28.0 / 23.6 ps | 25.1 / 23.2 / 21.5 ps |
-| Clock-pin slew at TT | 60 ps | 25.1 ps | 25.1 ps | 25.8 ps |
-| DRC, LVS, opens, shorts | clean | clean | clean | clean |
-| Static IR drop, VDD / VSS | 3% | 0.63% / 0.79% (est.) | 0.63% / 0.79% (est.) | 0.75% / 1.23% (est.) |
-| Power at TT, workload | none | 64.6 mW (est.) | 64.6 mW (est.) | 71.5 mW, 48.0 of it SRAM (est.) |
-| Idle; one descriptor per 64 cycles | 15%; 45% of full | 14.5%; 57.1%, open | 14.5%; 57.1%, open | 8.5%; 31.5% |
-| Scan shift, reset, operand hold | pass | pass | pass | pass |
-| Utilization, floorplan / final | 53% | 52.99% / 57.54% | 57.86% final | 53.00% / 56.82% |
-| Gated flops; SLVT share | 90%; 25% | 95.08%; 0.32% | 93.68%; pass | 96.03%; 0.52% |
-| Standard cells, synthesized / final | about 50,000 | 50,412 / 54,663 | 55,367 | 82,623 / 86,624 |
+| Setup, SS / TT / FF | no violation | +6.2 / +98.3 / +148.5 ps | +6.2 / +98.3 / +147.9 ps | in layout |
+| Hold, SS / TT / FF | no violation | +10.0 / +12.6 / +5.7 ps | +10.0 / +12.6 / +5.2 ps | in layout |
+| Port register skew, SS / TT / FF | 47.15 ps | 35.7 / 30.5 / 27.7 ps | 35.7 / 30.5 / 27.7 ps | in layout |
+| Clock-pin slew at TT | 60 ps | 24.5 ps | 24.5 ps | in layout |
+| DRC, LVS, opens, shorts | clean | clean | clean | in layout |
+| Static IR drop, VDD / VSS | 3% | 0.57% / 0.85% (est.) | 0.57% / 0.85% (est.) | in layout |
+| Power at TT, workload | none | 64.6 mW (est.) | 64.6 mW (est.) | in layout |
+| Idle; one descriptor per 64 cycles | 15%; 45% of full | 13.6%; 56.8%, open | 13.6%; 56.8%, open | in layout |
+| Scan shift, reset, operand hold | pass | pass | pass | in layout |
+| Utilization, floorplan / final | 53% | 52.88% / 57.38% | 57.70% final | in layout |
+| Gated flops; SLVT share | 90%; 25% | 95.11%; 0.28% | 93.70%; 0.27% | in layout |
+| Standard cells, synthesized / final | about 50,000 | 50,242 / 54,273 | 50,257 / 54,986 | in layout |
 
-The 1.0 figures come from run closing-3 (`make signoff` from a clean checkout
-of `ff11c30`, sign-off again at `1e16a19`), the 1.1 figures from closing-5
-(`a786530`, own scripts again at `7c5e004`), with "pass" where no figure was
-recorded, and the 2.0 figures from lanes8-release-2 (`make lanes8-signoff
-SIGNOFF_ARGS=--release` at `291098e`). Estimates rest on the SRAM's
-typical-only Liberty. [Release 2.0](runs/release_2_0.rst) records the release
-runs of 2.0.
+The 1.0.1 and 1.1.1 figures come from run signoff-all-5 (`make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of `a47e754`), with
+"pass" where no figure was recorded. Its faults check judged the twelve
+faults of that commit. The D15 fault was added at `f967d48`, and the faults
+check then caught 13 of 13 at 1.0 (the crossing testbench catches D15, which
+the locked bench cannot). Release 2.0.1 is in layout in run lanes8-run-6, and its column is filled when that run ends. Estimates rest on the SRAM's typical-only
+Liberty. [Settings crossing after both resets](runs/settings_crossing.rst)
+records the fix and these runs.
 
 ## Closed and open
 
-Release 1.0 is commit `1e16a19` and release 1.1 commit `a786530`. Both pass
-every check of the sign-off command but miss the partial-load power target,
-which four lanes cannot meet (one descriptor per 64 cycles is half their full
-rate), so they stay listed under `partial_power` in `signoff/pending` and are
-not signed off ([Release 1.0](runs/release_1_0.rst),
-[Release 1.1](runs/release_1_1.rst)).
+Releases 1.0.1, 1.1.1 and 2.0.1 are the design of `a88c6fa`. Of the commits
+after `a47e754`, at which signoff-all-5 ran, only `a88c6fa` changes a stage
+input: the route stage takes its hold leftovers' endpoints by name before it
+inserts buffers. 1.0.1's route stage inserted no buffer there, so by reading
+the script it does the same at `a88c6fa`. It was not run again. Releases 1.0.1 and 1.1.1 pass every check of the sign-off
+command (signoff-all-5) but miss the partial-load power target, which four
+lanes cannot meet (one descriptor per 64 cycles is half their full rate), so
+they stay listed under `partial_power` in `signoff/pending` and are not
+signed off.
 
-Release 2.0 is the design of `291098e` and passes every check of the sign-off
-command with the locked limits in place: `SIGNOFF PASS eauze_das_lanes8: 30
-passed` with `--release` (lanes8-release-2), and 29 with `--record` in a clean
-`make signoff` (signoff-all-3), where 1.0 and 1.1 also read SIGNOFF PASS. Its RTL is the release 1.1 source at
-`LANES` = 8, frozen since `2e0020b`, and its outline is frozen with it. A hold
-stage judges FF alone and mends the one input path that sign-off read short
-(Eauze-DAS design review, D13 and D14).
+The earlier releases 1.0 (`1e16a19`), 1.1 (`a786530`) and 2.0 (the design of
+`291098e`) carry the crossing fault of D15. Their records stay in `runs/`.
 
 Open:
-- `partial_power` at both 1.x releases, 57.1% against 45% (closing-3).
-- Hold at FF at 2.0 is +3.6 ps on `desc_valid` to `u_intake.desc_ready_reg`,
-  which flat timing at the top must confirm.
+- `partial_power` at both 1.x releases, 56.8% against 45% (signoff-all-5).
+- Release 2.0.1 is in layout (lanes8-run-6) and not yet signed off.
+- CI takes longer than its 20-minute aim: 1,351 s on an idle machine at
+  `c3a3550`, before the early sign-off runs at 1.0 and 1.1 were added. The
+  runs since then shared the machine with a layout run (below).
 - Flat timing of a top and a top power grid against the abstract are not run.
 - ECO1's routed database is not reproducible byte for byte: `flow/eco1.tcl`
   sorts the nets to route by object handle, so their wires are replayed in
@@ -87,9 +91,10 @@ Verilator, Icarus Verilog, KLayout with its Python module, ImageMagick's
 - `make test` runs the model tests and the bench at four lanes.
 - `make ci`, which `.ci/run` runs, checks every level side by side: lock,
   design, bench and faults at 1.0 and 1.1, with the reset and crossing
-  testbenches; lock, design, bench, coverage, mutants and faults at 2.0, its
-  reset simulation, the flow through placement, scan shift and `signoff run
-  --early`.
+  testbenches, and `signoff run --early` on each one's synthesized netlist,
+  where taps are not judged; lock, design, bench, coverage, mutants and
+  faults at 2.0, its reset simulation, the flow through placement, scan shift
+  and `signoff run --early` on the placed database.
 - `make signoff` builds all three levels through GDS and views, runs the own
   checks and the sign-off command at each (`SIGNOFF_ARGS=--record` writes
   `runs/signoff.csv`). The 1.x chain runs at 8 threads beside 2.0 at 7, and
@@ -103,12 +108,13 @@ Verilator, Icarus Verilog, KLayout with its Python module, ImageMagick's
   `scan-sim`, `reset-sim`, `cdc-sim` and `operand-hold`.
 
 A stage runs again only when the content of its inputs or its settings
-changes, and the thread count is one of them. CI passed in 1,351 s at
-`c3a3550` with the locked folder beside a clean clone and an empty HOME, on an
-otherwise idle machine (run ci-7). From an empty `build/`, `make signoff` took 4 h 25
-min at `291098e`, exit status 0, largest process 23.4 GB (signoff-all-3). Its
-1.0, 2.0 and ECO1 placement databases equal the working build's, and ECO1's
-routed database differs in byte order only (see Open). The block's use at a top is in
+changes, and the thread count is one of them. CI passed at `f967d48` in
+2,243 s with the locked folder beside a clean clone and an empty HOME, at nice
+10 beside the layout runs (ci-9); on an otherwise idle machine it took 1,351 s
+at `c3a3550` (ci-7). From an empty `build/`, `make signoff` at `a47e754` built
+and signed off 1.0.1 and 1.1.1 in 3 h 57 min, largest process 23.1 GB
+(signoff-all-5). Its 2.0 chain stopped in the route stage on the fault that
+`a88c6fa` mends, so it exited with status 2. The block's use at a top is in
 [Eauze-DAS integration](doc/integration.rst), its function in the
 [specification](doc/specification.rst) and [interface](doc/interface.rst), and
 every run in [Runs](runs/runs.rst).
@@ -119,12 +125,12 @@ The run records and the design review give each in full.
 - One mutant survives at every level (the reset value of `u_intake.point_first`).
 - The four reset synchronizer flops are not in the scan chains.
 - Sign-off's DRC draws 52 of 260 windows at 1.0.
-- The ECO stages route every net again (47 minutes of detailed routing at 2.0).
+- The ECO stages route every net again (about 50 minutes of detailed routing at 2.0.1).
 - ECO1's routing rests on the checker, since the router ignores held shapes.
-- One of ECO1's 78 spare groups lies between the bank rows.
+- No ECO1 spare group lies between the bank rows at 1.1.1, so a change there routes up to 36 um.
 - The ECO1 patch is found by random simulation, and `equiv` is its proof.
 - After database edits, routing must estimate from placement (EST-0104).
-- Setup at SS at 1.0 (+5.4 ps) and idle power at 1.x (0.5 points) have small margins.
+- Setup at SS (+6.2 ps) and hold at FF (+5.7 and +5.2 ps) at 1.0.1 and 1.1.1 have small margins.
 - Chains stitched by leaf carry more wire than chains stitched by location.
 - Equivalence holds `scan_en` and `test_mode` at 0.
 - Release 1.x's stages judge hold with both corners loaded; only 2.0's hold stage judges FF alone.
