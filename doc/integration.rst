@@ -6,8 +6,8 @@ eight ``fakeram_256x64`` SRAMs inside, built at ``LANES`` = 4 and timed at
 943 ps (``clk_core``) and 4.0 ns (``clk_cfg``) at SS with 5% OCV. All four
 copies are the same GDS and are placed, powered, clocked, reset and tested
 alike. What the ports do is defined in the Eauze-DAS interface, and how the
-block works in the Eauze-DAS specification. Release 2.0, the eight-lane
-derivative, is covered in its own section (`Release 2.0 (eight lanes)`_).
+block works in the Eauze-DAS specification. Release 2.0.1, the eight-lane
+derivative, is covered in its own section (`Release 2.0.1 (eight lanes)`_).
 
 Release 1.0.1 is release 1.0 with the settings crossing mended (the
 Eauze-DAS design review, item D15). The figures below are those of its layout,
@@ -489,25 +489,27 @@ placed (``spare_28``) was taken out again, because the router's check on the
 patched database found a marker on it that could not be mended without moving
 1.0.1 wires.
 
-Release 2.0 (eight lanes)
--------------------------
+Release 2.0.1 (eight lanes)
+---------------------------
 
-Release 2.0 is the eight-lane derivative, the level ``eauze_das_lanes8``. It is
-the function of release 1.1 built with ``LANES`` = 8, so a query-head takes 16
-cycles instead of 32 (the Eauze-DAS specification, section Eight-lane
-derivative (release 2.0)). Ports, registers, clocks, resets, modes and port
-budgets are those of release 1.x. It has its own outline and about 60% more
-cells, so for the top it is a new macro (`Changes for the top`_). ``make
-lanes8-views`` builds it under ``build/lanes8/flow/`` at 7 threads
-(``LANES8_CORES``) from the release 1.1 copy of the sources with
-``EAUZE_DAS_LANES`` defined as 8.
+Release 2.0.1 is the eight-lane derivative, the level ``eauze_das_lanes8``,
+with the settings crossing mended as in release 1.0.1. It is the function of
+release 1.1.1 built with ``LANES`` = 8, so a query-head takes 16 cycles
+instead of 32 (the Eauze-DAS specification, section Eight-lane derivative
+(release 2.0)). Ports, registers, clocks, resets, modes and port budgets are
+those of release 1.x. It has its own outline and about 60% more cells, so for
+the top it is a new macro (`Changes for the top`_). ``make lanes8-views``
+builds it under ``build/lanes8/flow/`` at 7 threads (``LANES8_CORES``) from
+the release 1.1.1 copy of the sources with ``EAUZE_DAS_LANES`` defined as 8.
 
-The figures below come from run lanes8-release-2, ``make lanes8-signoff
-SIGNOFF_ARGS=--release`` at commit 291098e. It built the final database and
-views, ran the own checks at eight lanes, which all passed, and then the
-sign-off command with the release bars, which ended with ``SIGNOFF PASS
-eauze_das_lanes8: 30 passed; not applicable: frozen, antenna, rebuilt,
-levels``.
+The figures below come from run lanes8-run-6, ``make lanes8-signoff
+SIGNOFF_ARGS=--record`` in a clean checkout of commit a88c6fa. Its stages up
+to the clock tree are those of run signoff-all-5, which had the same inputs
+and which make found up to date. From routing onward the layout was built
+anew. The run's own checks at eight lanes all passed, and the sign-off command
+ended with ``SIGNOFF PASS eauze_das_lanes8: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record``. It ran with ``--record``, not with the
+release bars.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -519,8 +521,8 @@ and each edge keeps its 1.x order, spread over the longer edge.
 =========== ============ ============ ============ ================
 Outline     Width        Height       Area         Run
 =========== ============ ============ ============ ================
-Die         226.152 um   144.720 um   32,728.7 um2 lanes8-release-2
-Core        217.512 um   136.080 um   29,599.0 um2 lanes8-release-2
+Die         226.152 um   144.720 um   32,728.7 um2 lanes8-run-6
+Core        217.512 um   136.080 um   29,599.0 um2 lanes8-run-6
 =========== ============ ============ ============ ================
 
 ====== ===== ==== =============================================================== ===================
@@ -536,7 +538,7 @@ south  M5    30   ``scan_in[14:0]``, ``scan_out[14:0]``                         
 ====== ===== ==== =============================================================== ===================
 
 The counts and positions were read from the LEF and the final DEF of run
-lanes8-release-2, and the core starts at (4.32, 4.32) um. The fill pins sit
+lanes8-run-6, and the core starts at (4.32, 4.32) um. The fill pins sit
 over the current-map banks (x 44.33 to 132.81 um), and ``desc_valid`` is at
 y 81.372 um. ``VDD`` and ``VSS`` have 82 shapes each on M9, 80 straps of
 0.60 um at 2.70 um for each net and two ring sides (`Power grid`_), and M1 to
@@ -552,27 +554,28 @@ and the port register limit is 5% of the period in func and 500 ps in shift.
 Clock       Corner Mean      Earliest to     Skew     Port registers, worst Run
                    insertion latest                   from mean (limit)
 =========== ====== ========= =============== ======== ===================== ================
-clk_core    SS     366.8 ps  330.1 to 400.3  70.2 ps  25.1 ps (47.2 / 500)  lanes8-release-2
-clk_core    TT     272.2 ps  251.5 to 299.0  47.5 ps  23.2 ps (47.2 / 500)  lanes8-release-2
-clk_core    FF     220.7 ps  200.6 to 243.8  43.2 ps  21.5 ps (47.2 / 500)  lanes8-release-2
-clk_cfg     SS     134.6 ps  127.3 to 145.5  18.2 ps  7.3 ps (200 / 500)    lanes8-release-2
-clk_cfg     TT     100.8 ps  95.9 to 109.0   13.1 ps  4.9 ps (200 / 500)    lanes8-release-2
-clk_cfg     FF     81.9 ps   77.7 to 88.9    11.2 ps  3.9 ps (200 / 500)    lanes8-release-2
+clk_core    SS     374.4 ps  347.7 to 395.3  47.6 ps  25.4 ps (47.2 / 500)  lanes8-run-6
+clk_core    TT     279.0 ps  258.5 to 295.7  37.2 ps  18.2 ps (47.2 / 500)  lanes8-run-6
+clk_core    FF     227.0 ps  209.1 to 243.8  34.7 ps  15.5 ps (47.2 / 500)  lanes8-run-6
+clk_cfg     SS     135.0 ps  129.1 to 143.9  14.8 ps  6.0 ps (200 / 500)    lanes8-run-6
+clk_cfg     TT     100.9 ps  97.0 to 107.0   10.0 ps  3.9 ps (200 / 500)    lanes8-run-6
+clk_cfg     FF     81.8 ps   78.3 to 86.7    8.4 ps   3.3 ps (200 / 500)    lanes8-run-6
 =========== ====== ========= =============== ======== ===================== ================
 
 The insertion delays are those of ``make clock-targets`` in both modes
 (``build/targets/lanes8/final/clock/func.log`` and ``shift.log``). The port
 register column is sign-off's port skew check, whose worst ``clk_core``
-register is ``u_win_cur.bank_write_data[45]`` at every corner. The top's ``clk_core`` must
-reach the block's pin 366.8 ps at SS before the registers that talk to a copy,
-11.2 ps earlier than for release 1.x.
+register is ``u_router_hist.step_y_odd[7]`` at SS and TT and
+``u_fuse.g_entry[4].g_chunk[0].chunk_entry[107]`` at FF. The top's
+``clk_core`` must reach the block's pin 374.4 ps at SS before the registers
+that talk to a copy, 40.6 ps earlier than for release 1.x.
 
 Port slack
 ~~~~~~~~~~
 
 Every interface meets the budgets of `Port budgets`_. The functional view
-takes the mean arrival at the clock pin of ``u_win_hist.bank_write_data[24]``
-(``clk_core``) and ``u_regs.settings[25]`` (``clk_cfg``). The table gives each
+takes the mean arrival at the clock pin of ``u_interp_hist.row_even[73]``
+(``clk_core``) and ``u_regs.settings[100]`` (``clk_cfg``). The table gives each
 group's worst path in functional mode from sign-off's path lists
 (``build/signoff/eauze_das_lanes8/timing/func/SS/sta.tsv`` and ``FF/sta.tsv``).
 Shift mode reads the same hold, and its scan ports keep over 6.5 ns of setup.
@@ -580,45 +583,43 @@ Shift mode reads the same hold, and its scan ports keep over 6.5 ns of setup.
 ===================== ========= ============== ============= ================
 Interface             Budget    Setup at SS    Hold at FF    Run
 ===================== ========= ============== ============= ================
-Descriptor, west      613 ps    +24.95 ps      +3.62 ps      lanes8-release-2
-Window fill, north    425 ps    +47.97 ps      +9.52 ps      lanes8-release-2
-Results, east         380 ps    +116.68 ps     +24.41 ps     lanes8-release-2
-Register port, south  2.0 ns    +1,285.73 ps   +17.89 ps     lanes8-release-2
-Scan chains 0 to 14   282.9 ps  +251.14 ps     +15.68 ps     lanes8-release-2
-Scan chain 15         1,200 ps  +2,613.85 ps   +24.50 ps     lanes8-release-2
+Descriptor, west      613 ps    +4.82 ps       +3.86 ps      lanes8-run-6
+Window fill, north    425 ps    +15.07 ps      +30.34 ps     lanes8-run-6
+Results, east         380 ps    +73.80 ps      +48.96 ps     lanes8-run-6
+Register port, south  2.0 ns    +1,392.76 ps   +16.08 ps     lanes8-run-6
+Scan chains 0 to 14   282.9 ps  +316.92 ps     +20.44 ps     lanes8-run-6
+Scan chain 15         1,200 ps  +2,611.47 ps   +23.61 ps     lanes8-run-6
 ===================== ========= ============== ============= ================
 
 Hold at the descriptor port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The smallest margin is hold at FF from ``desc_valid`` to
-``u_intake.desc_ready_reg/D``, +3.62 ps in both modes. The first full pass
-missed it by 2.08 ps (the run record Eight-lane hold at the fast corner). In
-run lanes8-hold-5 the hold stage (``make lanes8-hold``), which judges FF alone
-as sign-off does, moved four cells of the path to a slower flavour, and
-sign-off read the same +3.62 ps in run lanes8-release-2.
+``u_intake.desc_ready_reg/D``, +3.86 ps in both modes. The hold stage
+(``make lanes8-hold``), which judges FF alone as sign-off does, read +3.86 ps
+in func and +6.14 ps in shift. No endpoint was under its 3.0 ps margin, so it
+made no flavour change.
 
 The margin is small because the register is clocked late against the point
 from which the budget counts. The budget lets ``desc_valid`` change from the
 mean arrival onward, which the FF hold check takes at the clock pin of
-``u_fuse.g_entry[0].g_chunk[0].chunk_entry[112]`` (near the mean of 220.7 ps)
-with the early derate, at 202.7 ps. The capture clock of the register arrives
-with the late derate at 250.1 ps, 47.4 ps later. About 22 ps of that is the
-5% derate, early on the reference and late on the capture clock, over some
-225 ps of insertion delay, and the rest is the register's own place in its
-tree, 11.7 ps after the mean at FF in the clock-targets log. The data path
-takes 64.2 ps against the 60.6 ps that those 47.4 ps, 8 ps of uncertainty and 5.2 ps of library hold ask for.
-It is also the register's setup path at SS, with +30.8 ps, and in the hold
-stage each picosecond of hold cost three to nine of setup. A wider margin
-costs setup at SS whatever the method, a delay cell or a clock change
-included. For the top this
-means:
+``u_interp_hist.row_difference[63]`` (227.0 ps, the mean at FF) with the early
+derate, at 209.5 ps. The capture clock of the register arrives with the late
+derate at 254.9 ps, 45.4 ps later. Taken midway between early and late, as the
+budgets count arrivals, the register sits 9.7 ps after the mean in the
+clock-targets log. The other 35.7 ps is the spread between early and late
+analysis, about half of it on the reference and half on the capture clock.
+None of it is given back, because the two branches part at the clock port. The data
+path takes 62.8 ps against the 58.9 ps that those 45.4 ps, 8 ps of
+uncertainty and 5.5 ps of library hold ask for. It is also the register's
+setup path at SS, with +40.9 ps, so a wider margin costs setup at SS whatever
+the method, a delay cell or a clock change included. For the top this means:
 
 * The register that drives ``desc_valid`` must be clocked at the block's mean
   arrival, as for every port, and never earlier. At FF the top's ``clk_core``
-  reaches the block's pin 220.7 ps before that register.
+  reaches the block's pin 227.0 ps before that register.
 * The budget counts no delay outside the block, so the clock-to-output of that
-  register and its route to the west edge add to the +3.62 ps.
+  register and its route to the west edge add to the +3.86 ps.
 * Flat timing of the top must confirm the path at FF in both modes, because
   the sign-off command's closing notes report hold inside a block 4 to 6 ps
   worse there than alone. Where it reads below 0, delay ``desc_valid`` on the
@@ -640,9 +641,9 @@ and are estimates.
 Load          Activity      Window (ns)       Standard  Of full SRAMs      Copy total Run
                                               cells     load    (estimate) (estimate)
 ============= ============= ================= ========= ======= ========== ========== ================
-full load     workload.saif 2,173 to 6,083    30.08 mW  100%    23.89 mW   53.97 mW   lanes8-release-2
-idle          idle.saif     185 to 3,957      2.57 mW   8.5%    23.85 mW   26.42 mW   lanes8-release-2
-partial load  sparse.saif   2,135 to 6,420    9.46 mW   31.5%   23.86 mW   33.32 mW   lanes8-release-2
+full load     workload.saif 2,173 to 6,083    30.05 mW  100%    23.89 mW   53.94 mW   lanes8-run-6
+idle          idle.saif     185 to 3,957      2.58 mW   8.6%    23.85 mW   26.43 mW   lanes8-run-6
+partial load  sparse.saif   2,135 to 6,420    9.44 mW   31.4%   23.86 mW   33.31 mW   lanes8-run-6
 ============= ============= ================= ========= ======= ========== ========== ================
 
 Partial load is one descriptor every 64 cycles, a quarter of full load, and
@@ -655,18 +656,19 @@ is 71.5 mW at TT on the run ``workload`` (seed 1), with its activity in
 
 At that power sign-off judged the block's static drop alone against the whole
 3%, as in `IR drop`_, with each net fed over its 82 M9 shapes. The drop was
-0.75% (5.23 mV) on VDD and 1.23% (8.63 mV) on VSS (estimates), which leaves
-2.25% and 1.77% for the top. The worst VDD point is at
-``clkbuf_0_clk_core_split208`` (63.07, 104.49 um), in the pin channel between
-the first two current-map banks, and the worst VSS point at
-``bank_clock_delay_13`` (70.44, 45.90 um), at the top of the same channel of
-the history-map row.
+0.64% (4.49 mV) on VDD and 1.20% (8.37 mV) on VSS (estimates), which leaves
+2.36% and 1.80% for the top. The worst VDD point is at
+``bank_clock_head_6`` (107.95, 4.59 um), at the south end of the pin channel
+between the last two history-map banks, and the worst VSS point at
+``bank_clock_delay_24`` (62.45, 139.86 um), at the north end of the pin
+channel between the first two current-map banks.
 
 Views and make targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The scripts of release 1.x write the views, each Liberty model with its own
-corner only.
+corner only. The views that this section describes are those that run
+lanes8-run-6 wrote.
 
 ======================= ================================================= =====================
 View                    File                                              Make target
@@ -691,24 +693,24 @@ The register map and handshakes are unchanged. The 1.x figures are those above
 and of the Eauze-DAS specification, section Pipeline and schedule.
 
 ================================ ====================== ======================
-Item                             Release 1.x            Release 2.0
+Item                             Release 1.x            Release 2.0.1
 ================================ ====================== ======================
 Rate                             one head per 32 cycles one head per 16 cycles
 First beat after accept          20 cycles              16 cycles
 Die area                         25,283.6 um2           32,728.7 um2
 Supply pin shapes, each net      72                     82
-Copy at full load, TT (estimate) 41.29 mW               53.97 mW
+Copy at full load, TT (estimate) 41.29 mW               53.94 mW
 Sign-off power, TT (estimate)    64.6 mW                71.5 mW
-IR drop left, VDD / VSS          2.43% / 2.15%          2.25% / 1.77%
-``clk_core`` mean insertion, SS  333.8 ps               366.8 ps
-Hold at FF                       +5.7 ps                +3.62 ps
+IR drop left, VDD / VSS          2.43% / 2.15%          2.36% / 1.80%
+``clk_core`` mean insertion, SS  333.8 ps               374.4 ps
+Hold at FF                       +5.7 ps                +3.86 ps
 ================================ ====================== ======================
 
 The top must place its copies again for the new outline and pins, build its
 grid over the new straps, balance its clock to the new arrivals, and time again
-on the 2.0 views and, flat, on the 2.0 netlist and SPEF. Full rate needs a descriptor every 16 cycles
+on the 2.0.1 views and, flat, on the 2.0.1 netlist and SPEF. Full rate needs a descriptor every 16 cycles
 and a result beat taken every four, and slower traffic only lowers the rate.
-In the top's RTL list the block is the release 1.1 copy of the sources
+In the top's RTL list the block is the release 1.1.1 copy of the sources
 (``make eco1-source``) with ``EAUZE_DAS_LANES`` defined as 8, or its ``LANES``
 parameter set to 8. The SRAM keeps its macro entry and the project's model.
 
@@ -731,17 +733,18 @@ Hold margin at FF                      +5.7 ps, ``desc_valid`` to            sig
                                        ``u_intake.desc_ready_reg/D``
 DRC coverage                           52 of the 260 windows that the deck   signoff-all-5
                                        draws
-Spare groups at the height of the band 0 of 79, the nearest up to 53 um away signoff-all-5
-between the bank rows (release 1.1.1)
+Spare groups between bank rows, 1.1.1  0 of 79, the nearest up to 53 um away signoff-all-5
 Flat timing of the top                 not run
 Top power grid against the abstract    not built
-Hold margin at FF (release 2.0)        +3.62 ps, ``desc_valid`` to           lanes8-release-2
+Setup margin at SS (release 2.0.1)     +4.82 ps, on an input port path       lanes8-run-6
+                                       (``desc_data[349]``)
+Hold margin at FF (release 2.0.1)      +3.86 ps, ``desc_valid`` to           lanes8-run-6
                                        ``u_intake.desc_ready_reg/D``, under
                                        the 4 to 6 ps that flat timing can
                                        take
-DRC coverage (release 2.0)             69 of the 345 windows that the deck   lanes8-release-2
+DRC coverage (release 2.0.1)           69 of the 345 windows that the deck   lanes8-run-6
                                        draws
-Flat timing of a top with release 2.0  not run
+Flat timing of a top (release 2.0.1)   not run
 ====================================== ===================================== ==================
 
 The partial-load target cannot be met at four lanes, because one descriptor

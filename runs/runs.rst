@@ -68,6 +68,7 @@ signoff-all-4    901b900  placement         -302.9   -9990.0   -11.9    \-      
 faults-d15       f967d48  faults, 1.x, 2.0  \-       \-        \-       \-       \-    13 and 18 caught    `settings_crossing.rst`_
 signoff-all-5    a47e754  clean, 1.x        +6.24    0.0       +5.74    \-       0     50,242 cells        `settings_crossing.rst`_
 signoff-all-5    a47e754  ECO1 on 1.0.1     +6.24    0.0       +5.17    \-       0     50,257 cells        `settings_crossing.rst`_
+lanes8-run-6     a88c6fa  2.0.1, from route +4.82    0.0       +3.86    \-       0     82,611 cells        `settings_crossing.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for

@@ -130,6 +130,35 @@ stale::
   7# sta::Properties::getProperty(sta::PathEnd*, ...)
 
 Commit a88c6fa takes the endpoints as names first, as the ECO stage already
-did. The derivative then ran again as lanes8-run-6 from the route stage on,
-with signoff-all-5's earlier stages, which were found up to date. It is still
-running as this record is written.
+did. The derivative then ran again as lanes8-run-6, ``make lanes8-signoff
+SIGNOFF_ARGS=--record`` in a clean checkout of a88c6fa given signoff-all-5's
+derivative stages up to the clock tree, which were found up to date. Its
+first detailed route ran beside the 1.0.1 ECO stage's once the lock that makes
+them take turns was released by hand (no result depends on it), with 34 GB in
+use at the peak. It took 3 h 39 min and ended::
+
+  SIGNOFF PASS eauze_das_lanes8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+At global route the new loop put one hold buffer in front of
+``u_intake.in_valid``, and setup guarded the rest. The ECO stage read -1.7 ps
+of hold at FF with both corners loaded, and the hold stage, with FF alone,
+found +3.86 ps (func) and +6.14 ps (shift) and changed nothing. Setup at SS
+came out smaller than at 2.0, on ``desc_data[349]`` to
+``u_intake.in_data[349]``.
+
+============================== ============================ =========================
+Figure (sign-off)              2.0 (lanes8-release-2)       2.0.1 (lanes8-run-6)
+============================== ============================ =========================
+Setup, SS / TT / FF            +24.95 / +104.2 / +147.7 ps  +4.8 / +96.6 / +141.4 ps
+Hold, SS / TT / FF             +14.9 / +10.3 / +3.62 ps     +20.3 / +16.6 / +3.86 ps
+Port register skew, SS         25.1 ps                      25.4 ps
+Cells, synthesized / final     82,623 / 86,624              82,611 / 86,774
+Wire length                    379,400 um                   383,132 um
+IR drop, VDD / VSS (estimate)  0.75% / 1.23%                0.64% / 1.20%
+Power at TT (estimate)         71.5 mW                      71.5 mW
+Idle; partial load             8.5%; 31.5%                  8.6%; 31.4%
+============================== ============================ =========================
+
+The faults check judged eighteen faults, D15 among them, and caught all.
+What did not run: a flat timing of a top, and a rerun of 1.0.1's route
+stage at a88c6fa (by reading, its loop inserts nothing there as before).

@@ -37,16 +37,16 @@ eauze_das_lanes8,bench_cycles_per_head,16
 eauze_das_lanes8,bench_latency_cycles,16
 eauze_das_lanes8,bench_load_end_ns,6083.06
 eauze_das_lanes8,bench_load_start_ns,2173.38
-eauze_das_lanes8,cell_area_um2,11200
+eauze_das_lanes8,cell_area_um2,11206.1
 eauze_das_lanes8,core_area_um2,29599
 eauze_das_lanes8,die_area_um2,32728.7
-eauze_das_lanes8,excepted_endpoints,748
+eauze_das_lanes8,excepted_endpoints,752
 eauze_das_lanes8,exceptions,12
-eauze_das_lanes8,hold_slack_ns,0.003615
+eauze_das_lanes8,hold_slack_ns,0.003864
 eauze_das_lanes8,max_delays_ns,0.943
 eauze_das_lanes8,period_ns,0.943
-eauze_das_lanes8,power_mw,71.4791
-eauze_das_lanes8,setup_slack_ns,0.024952
-eauze_das_lanes8,synth_cells,82615
-eauze_das_lanes8,timed_endpoints,27564
-eauze_das_lanes8,wire_length_um,379400
+eauze_das_lanes8,power_mw,71.5059
+eauze_das_lanes8,setup_slack_ns,0.004818
+eauze_das_lanes8,synth_cells,82611
+eauze_das_lanes8,timed_endpoints,27560
+eauze_das_lanes8,wire_length_um,383132

@@ -18,39 +18,41 @@ Releases 1.0.1, 1.1.1 and 2.0.1 are the same three levels with the settings
 crossing mended, so that after both resets the core takes the reset set first
 (Eauze-DAS design review, D15), and each is laid out anew.
 
-![release 1.0.1 layout](runs/release_1_0_1_layout.jpg)
+![release 2.0.1 layout](runs/release_2_0_1_layout.jpg)
 
 ## Targets and results
 
 | Target | Goal | 1.0.1 | 1.1.1 | 2.0.1 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 (signoff-all-5) | PASS, 30 (signoff-all-5) | in layout |
-| Bench, gate simulation | twelve runs pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | in layout |
-| Equivalence to synthesis and RTL | proved | pass | pass | in layout |
-| Faults caught | every one | 12 of 12; 13 of 13 with D15 | 1 of 1 (its own) | in layout |
-| Mutants, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | in layout |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | in layout |
-| Cycles per head; first beat | 32 (2.0: 16); 20 | 32; 20 | 32; 20 | in layout |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 (signoff-all-5) | PASS, 30 (signoff-all-5) | PASS, 29 (lanes8-run-6) |
+| Bench, gate simulation | twelve runs pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 |
+| Equivalence to synthesis and RTL | proved | pass | pass | pass |
+| Faults caught | every one | 12 of 12; 13 of 13 with D15 | 1 of 1 (its own) | 18 of 18 |
+| Mutants, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 100% / 100% |
+| Cycles per head; first beat | 32 (2.0: 16); 20 | 32; 20 | 32; 20 | 16; 16 |
 | Die area | 25,284 um2 (2.0: 32,729) | 25,283.6 um2 | 25,283.6 um2 | 32,728.7 um2 |
-| Setup, SS / TT / FF | no violation | +6.2 / +98.3 / +148.5 ps | +6.2 / +98.3 / +147.9 ps | in layout |
-| Hold, SS / TT / FF | no violation | +10.0 / +12.6 / +5.7 ps | +10.0 / +12.6 / +5.2 ps | in layout |
-| Port register skew, SS / TT / FF | 47.15 ps | 35.7 / 30.5 / 27.7 ps | 35.7 / 30.5 / 27.7 ps | in layout |
-| Clock-pin slew at TT | 60 ps | 24.5 ps | 24.5 ps | in layout |
-| DRC, LVS, opens, shorts | clean | clean | clean | in layout |
-| Static IR drop, VDD / VSS | 3% | 0.57% / 0.85% (est.) | 0.57% / 0.85% (est.) | in layout |
-| Power at TT, workload | none | 64.6 mW (est.) | 64.6 mW (est.) | in layout |
-| Idle; one descriptor per 64 cycles | 15%; 45% of full | 13.6%; 56.8%, open | 13.6%; 56.8%, open | in layout |
-| Scan shift, reset, operand hold | pass | pass | pass | in layout |
-| Utilization, floorplan / final | 53% | 52.88% / 57.38% | 57.70% final | in layout |
-| Gated flops; SLVT share | 90%; 25% | 95.11%; 0.28% | 93.70%; 0.27% | in layout |
-| Standard cells, synthesized / final | about 50,000 | 50,242 / 54,273 | 50,257 / 54,986 | in layout |
+| Setup, SS / TT / FF | no violation | +6.2 / +98.3 / +148.5 ps | +6.2 / +98.3 / +147.9 ps | +4.8 / +96.6 / +141.4 ps |
+| Hold, SS / TT / FF | no violation | +10.0 / +12.6 / +5.7 ps | +10.0 / +12.6 / +5.2 ps | +20.3 / +16.6 / +3.9 ps |
+| Port register skew, SS / TT / FF | 47.15 ps | 35.7 / 30.5 / 27.7 ps | 35.7 / 30.5 / 27.7 ps | 25.4 / 18.2 / 15.5 ps |
+| Clock-pin slew at TT | 60 ps | 24.5 ps | 24.5 ps | 27.2 ps |
+| DRC, LVS, opens, shorts | clean | clean | clean | clean |
+| Static IR drop, VDD / VSS | 3% | 0.57% / 0.85% (est.) | 0.57% / 0.85% (est.) | 0.64% / 1.20% (est.) |
+| Power at TT, workload | none | 64.6 mW (est.) | 64.6 mW (est.) | 71.5 mW, 48.0 of it SRAM (est.) |
+| Idle; one descriptor per 64 cycles | 15%; 45% of full | 13.6%; 56.8%, open | 13.6%; 56.8%, open | 8.6%; 31.4% |
+| Scan shift, reset, operand hold | pass | pass | pass | pass |
+| Utilization, floorplan / final | 53% | 52.88% / 57.38% | 57.70% final | 52.99% / 56.84% |
+| Gated flops; SLVT share | 90%; 25% | 95.11%; 0.28% | 93.70%; 0.27% | 96.06%; 0.36% |
+| Standard cells, synthesized / final | about 50,000 | 50,242 / 54,273 | 50,257 / 54,986 | 82,611 / 86,774 |
 
 The 1.0.1 and 1.1.1 figures come from run signoff-all-5 (`make signoff
 NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of `a47e754`), with
 "pass" where no figure was recorded. Its faults check judged the twelve
 faults of that commit. The D15 fault was added at `f967d48`, and the faults
 check then caught 13 of 13 at 1.0 (the crossing testbench catches D15, which
-the locked bench cannot). Release 2.0.1 is in layout in run lanes8-run-6, and its column is filled when that run ends. Estimates rest on the SRAM's typical-only
+the locked bench cannot). The 2.0.1 figures come from lanes8-run-6 (`make lanes8-signoff
+SIGNOFF_ARGS=--record` in a clean checkout of `a88c6fa`, given signoff-all-5's
+derivative stages up to the clock tree, whose inputs are unchanged). Estimates rest on the SRAM's typical-only
 Liberty. [Settings crossing after both resets](runs/settings_crossing.rst)
 records the fix and these runs.
 
@@ -66,15 +68,23 @@ lanes cannot meet (one descriptor per 64 cycles is half their full rate), so
 they stay listed under `partial_power` in `signoff/pending` and are not
 signed off.
 
+Release 2.0.1 passes every check of the sign-off command with the locked
+limits in place: `SIGNOFF PASS eauze_das_lanes8: 29 passed` (lanes8-run-6),
+with its eighteen faults, D15 among them, caught. Its RTL is the release 1.1.1
+source at `LANES` = 8, and its outline is that of 2.0.
+
 The earlier releases 1.0 (`1e16a19`), 1.1 (`a786530`) and 2.0 (the design of
 `291098e`) carry the crossing fault of D15. Their records stay in `runs/`.
 
 Open:
 - `partial_power` at both 1.x releases, 56.8% against 45% (signoff-all-5).
-- Release 2.0.1 is in layout (lanes8-run-6) and not yet signed off.
+- Hold at FF at 2.0.1 is +3.9 ps on `desc_valid` to `u_intake.desc_ready_reg`,
+  which flat timing at the top must confirm, and setup at SS is +4.8 ps.
 - CI takes longer than its 20-minute aim: 1,351 s on an idle machine at
   `c3a3550`, before the early sign-off runs at 1.0 and 1.1 were added. The
   runs since then shared the machine with a layout run (below).
+- No single `make signoff` at `a88c6fa` has built all three levels. Signoff-all-5
+  (1.x, at `a47e754`) and lanes8-run-6 (2.0.1) stand for it.
 - Flat timing of a top and a top power grid against the abstract are not run.
 - ECO1's routed database is not reproducible byte for byte: `flow/eco1.tcl`
   sorts the nets to route by object handle, so their wires are replayed in
@@ -114,7 +124,9 @@ changes, and the thread count is one of them. CI passed at `f967d48` in
 at `c3a3550` (ci-7). From an empty `build/`, `make signoff` at `a47e754` built
 and signed off 1.0.1 and 1.1.1 in 3 h 57 min, largest process 23.1 GB
 (signoff-all-5). Its 2.0 chain stopped in the route stage on the fault that
-`a88c6fa` mends, so it exited with status 2. The block's use at a top is in
+`a88c6fa` mends, so it exited with status 2, and lanes8-run-6 then built and
+signed off 2.0.1 from the route stage on in 3 h 39 min (largest process 23.3
+GB, exit status 0). The block's use at a top is in
 [Eauze-DAS integration](doc/integration.rst), its function in the
 [specification](doc/specification.rst) and [interface](doc/interface.rst), and
 every run in [Runs](runs/runs.rst).
@@ -125,7 +137,7 @@ The run records and the design review give each in full.
 - One mutant survives at every level (the reset value of `u_intake.point_first`).
 - The four reset synchronizer flops are not in the scan chains.
 - Sign-off's DRC draws 52 of 260 windows at 1.0.
-- The ECO stages route every net again (about 50 minutes of detailed routing at 2.0.1).
+- The ECO stages route every net again (70 minutes of detailed routing at 2.0.1).
 - ECO1's routing rests on the checker, since the router ignores held shapes.
 - No ECO1 spare group lies between the bank rows at 1.1.1, so a change there routes up to 36 um.
 - The ECO1 patch is found by random simulation, and `equiv` is its proof.
