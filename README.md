@@ -80,9 +80,9 @@ Open:
 - `partial_power` at both 1.x releases, 56.8% against 45% (signoff-all-5).
 - Hold at FF at 2.0.1 is +3.9 ps on `desc_valid` to `u_intake.desc_ready_reg`,
   which flat timing at the top must confirm, and setup at SS is +4.8 ps.
-- CI takes longer than its 20-minute aim: 1,351 s on an idle machine at
-  `c3a3550`, before the early sign-off runs at 1.0 and 1.1 were added. The
-  runs since then shared the machine with a layout run (below).
+- CI takes longer than its 20-minute aim: 1,812 s on an idle machine at
+  `a6f3da5` (ci-10), against 1,351 s at `c3a3550` before the two syntheses
+  and early sign-off runs of 1.0 and 1.1 joined it.
 - No single `make signoff` at `a88c6fa` has built all three levels. Signoff-all-5
   (1.x, at `a47e754`) and lanes8-run-6 (2.0.1) stand for it.
 - Flat timing of a top and a top power grid against the abstract are not run.
@@ -118,10 +118,9 @@ Verilator, Icarus Verilog, KLayout with its Python module, ImageMagick's
   `scan-sim`, `reset-sim`, `cdc-sim` and `operand-hold`.
 
 A stage runs again only when the content of its inputs or its settings
-changes, and the thread count is one of them. CI passed at `f967d48` in
-2,243 s with the locked folder beside a clean clone and an empty HOME, at nice
-10 beside the layout runs (ci-9); on an otherwise idle machine it took 1,351 s
-at `c3a3550` (ci-7). From an empty `build/`, `make signoff` at `a47e754` built
+changes, and the thread count is one of them. CI passed at `a6f3da5` in
+1,812 s with the locked folder beside a clean clone and an empty HOME, on an
+otherwise idle machine (ci-10). From an empty `build/`, `make signoff` at `a47e754` built
 and signed off 1.0.1 and 1.1.1 in 3 h 57 min, largest process 23.1 GB
 (signoff-all-5). Its 2.0 chain stopped in the route stage on the fault that
 `a88c6fa` mends, so it exited with status 2, and lanes8-run-6 then built and
