@@ -17,7 +17,7 @@ SEEDS = [1, 2, 3]
 # The overlap soak lets core and clk_cfg reset sequences start while others still run.
 SOAKS = {"single": [], "overlap": ["+overlap"]}
 TESTS = ["registers", "apply", "counter", "core_reset", "cfg_reset", "both_reset", "core_reset_idle",
-         "both_reset", "command_reset", "soak", "apply"]
+         "both_reset", "command_reset", "second_core_reset", "soak", "apply"]
 VERILATOR_FLAGS = ["--binary", "--timing", "--assert", "-j", "3", "--timescale", "1ps/10fs",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style"]
 FAILURE = re.compile(r"BENCH ERROR|BENCH FAIL|%Error|Assertion failed", re.I)

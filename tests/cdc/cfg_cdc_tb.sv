@@ -893,6 +893,133 @@ module cfg_cdc_tb;
     if (misses != 0) fail($sformatf("core held a set other than the reset set before it arrived after %0d of %0d COMMAND writes", misses, 2 * steps));
   endtask
 
+  // a second core reset while the first one's settings are on their way, with both resets
+  // The first core reset falls 13 to 15.5 ns before a clk_cfg edge E. Across the steps
+  // rst_cfg_n falls 8 ns before E to 4 ns after it, and rst_core_n falls again between 3 ns
+  // after and 8 ns before rst_cfg_n, 5.6 to 14 ns after its first fall. The first three kinds
+  // of round have nothing else, or an APPLY of new settings or a CLEAR_COUNT alone ending at
+  // the edge before E. The fourth lets rst_core_n fall again 2.1 to 2.8 ns after its first
+  // fall, before the first reset has ended, and rst_cfg_n 3 ns before to 8 ns after that.
+  // Every reset is at its minimum length. From the start
+  // of the second core reset the core may hold no set but the reset set until it arrives.
+  task automatic second_core_reset_sweep(input int steps);
+    int misses = 0;
+    int rounds = 0;
+    for (int k = 0; k < steps; k++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        settings_t applied;
+        settings_t written;
+        int first_ps;
+        int cfg_ps;
+        int second_ps;
+        int lo;
+        int hi;
+        real write_end;
+        logic [31:0] unused;
+        bit done;
+        longint wrong_from;
+        longint wrong_until;
+        settings_t wrong_set;
+        string kind_name;
+        string wrong_name;
+
+        // a set other than the reset set is applied first
+        applied = random_settings();
+        write_settings(applied);
+        write_reg(A_COMMAND, 32'h1);
+        wait_applied(40);
+        written = random_settings();
+        if (kind == 1) write_settings(written);
+
+        // times from the clk_cfg edge P0 below, in ps; E is P0 + 16 ns
+        first_ps = 500 + $urandom_range(0, 2500);
+        cfg_ps = 8000 + (k * 12000) / steps + $urandom_range(0, 12000 / steps - 1);
+        if (kind == 3) begin
+          second_ps = first_ps + 2100 + $urandom_range(0, 700);
+          cfg_ps = second_ps - 3000 + $urandom_range(0, 11000);
+          if (cfg_ps < 200) cfg_ps = 200;
+        end else begin
+          lo = cfg_ps - first_ps - 14000;
+          hi = cfg_ps - first_ps - 5600;
+          if (lo < -3000) lo = -3000;
+          if (hi > 8000) hi = 8000;
+          second_ps = cfg_ps - (lo + $urandom_range(0, hi - lo));
+        end
+
+        @(posedge clk_cfg);
+        #100;
+        write_end = $realtime + 3 * CFG_PS - 100;
+        wrong_from = -1;
+        wrong_until = -1;
+        fork
+          begin
+            if (kind == 1 || kind == 2) begin
+              @(posedge clk_cfg);
+              #100;
+              access_now(1, A_COMMAND, kind == 1 ? 32'h1 : 32'h2, unused, done);
+              // the write is dropped when rst_cfg_n falls before the clk_cfg edge that ends it
+              if (cfg_ps > 10000 && (!done || last_access_end < write_end - 1 || last_access_end > write_end + 1)) begin
+                fail($sformatf("COMMAND write of round %0d ended at %0t, not at %0.1f ps", k, last_access_end, write_end));
+              end
+            end
+          end
+          begin
+            #(first_ps - 100 + 0.375);
+            rst_core_n = 0;
+            #1886;
+            rst_core_n = 1;
+            #(second_ps - first_ps - 1886);
+            rst_core_n = 0;
+            #1886;
+            rst_core_n = 1;
+          end
+          begin
+            #(cfg_ps - 100 + 0.375);
+            rst_cfg_n = 0;
+            #8000;
+            rst_cfg_n = 1;
+          end
+          begin
+            // start of the second core reset: rst_core rises again after second_ps, or stays up
+            #(second_ps - 100 + 1);
+            if (!rst_core) wait (rst_core == 1);
+            @(posedge clk_core);
+            for (int i = 0; i < 400; i++) begin
+              #1;
+              if (core_settings_valid && core_settings == SETTINGS_RESET) break;
+              if (core_settings_valid && wrong_from < 0) begin
+                wrong_from = $time;
+                wrong_set = core_settings;
+              end
+              if (core_settings_valid) wrong_until = $time;
+              @(posedge clk_core);
+            end
+          end
+        join
+
+        rounds++;
+        if (wrong_from >= 0) begin
+          misses++;
+          case (kind)
+            0: kind_name = "no write";
+            1: kind_name = "APPLY";
+            2: kind_name = "CLEAR_COUNT";
+            default: kind_name = "second fall before the first reset ended";
+          endcase
+          if (wrong_set == applied) wrong_name = "the set applied before";
+          else if (wrong_set == written) wrong_name = "the set of the APPLY";
+          else wrong_name = "another set";
+          $display("second_core_reset miss: %s, rst_core_n fell at %0d and %0d ps and rst_cfg_n at %0d ps after a clk_cfg edge, core held %s from %0d to %0d ps",
+                   kind_name, first_ps - 100, second_ps - 100, cfg_ps - 100, wrong_name, wrong_from, wrong_until);
+        end
+        wait_applied(60);
+        wait_core_valid();
+        if (core_settings != SETTINGS_RESET) fail($sformatf("reset set not in the core after round %0d of the second core reset", k));
+      end
+    end
+    if (misses != 0) fail($sformatf("core held a set other than the reset set before it arrived in %0d of %0d rounds", misses, rounds));
+  endtask
+
   // core reset with nothing pending
   task automatic core_reset_idle_test(input int count);
     settings_t s;
@@ -1121,6 +1248,10 @@ module cfg_cdc_tb;
     if (only == "" || only == "command_reset") begin
       $display("TEST %0t command_reset", $time);
       command_reset_sweep(50, 160);
+    end
+    if (only == "" || only == "second_core_reset") begin
+      $display("TEST %0t second_core_reset", $time);
+      second_core_reset_sweep(48);
     end
     if (only == "" || only == "soak") begin
       $display("TEST %0t soak", $time);
