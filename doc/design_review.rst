@@ -473,21 +473,32 @@ been added. Edges count from the accept of head N at edge 0.
        26.6 ps of setup room left at SS (``runs/release_2_0.rst``).
    * - D15
      - serious
-     - ``rst_core_n`` falls 5 to 8 ns before the ``clk_cfg`` edge at which a
-       COMMAND write of APPLY (or CLEAR_COUNT alone) ends, and ``rst_cfg_n``
-       falls after that edge and within 8 ns of ``rst_core_n``. At the next
-       edge the transfer of the written set starts, ``settings_needed`` rises
-       and the configuration reset begins, all together. The request and the
-       copy of the need reach the core at once, so the core, still without
-       settings, loads the pre-reset set and accepts descriptors with it for
-       about 36 ns before the reset set arrives.
-     - The held set carries ``held_answer``, the value of
-       ``settings_needed`` before the transfer's first edge. A core without
-       settings loads only a set that carries it and acknowledges any other
-       request without a load. ``held_answer`` takes the held set's crossing
-       bound in the SDC.
-     - ``command_reset`` of the crossing testbench (``make cdc-sim``) sweeps
-       ``rst_core_n`` up to 8 ns ahead of both kinds of write. On the RTL
-       before the fix 108 of 108 runs failed, and after it 108 of 108 pass.
-       The fault entry ``d15_answer_from_arriving_need`` plants the need as it
-       arrives in place of the registered one, at 1.x and at eight lanes.
+     - A core without settings can take a set from before a configuration
+       reset whose port falls within 8 ns of ``rst_core_n``. With
+       ``rst_core_n`` falling 5 to 8 ns before the ``clk_cfg`` edge at which
+       a COMMAND write of APPLY (or CLEAR_COUNT alone) ends, the transfer of
+       the written set, the registered need and the configuration reset all
+       start at the next edge. After a first core reset whose need
+       ``clk_cfg`` has already registered, a second core reset with a
+       configuration reset within 8 ns of it lets a transfer start at the
+       edge at which the configuration reset starts, with the last applied
+       set. Either way the core loads the pre-reset set and accepts
+       descriptors with it for about 35 ns before the reset set arrives.
+     - A core without settings loads only a request whose synchronized copy
+       rises 15 ``clk_core`` cycles or more after its reset ended
+       (``settings_wait``), at least 17.9 ns after the last fall of
+       ``rst_core_n``; a transfer that starts by the first edge of such a
+       configuration reset is seen within 15.8 ns of that fall. The need
+       that starts the core's own transfer (``settings_asking``) rises only
+       after the reset ends, so that transfer arrives after the wait.
+       ``settings_missing`` is synchronized on its own for APPLY_PENDING.
+     - ``command_reset`` and ``second_core_reset`` of the crossing
+       testbench (``make cdc-sim``). ``second_core_reset`` sweeps a second
+       core reset and a configuration reset within 8 ns of it across the
+       ``clk_cfg`` edge after the first reset's need has been registered,
+       with and without a COMMAND write ending at the edge before, and with
+       the second fall inside the first reset. On the RTL of a88c6fa 108 of
+       108 runs failed it (47 to 71 of 192 rounds each); on the mended RTL
+       108 of 108 pass both tests. The fault entry
+       ``d15_no_wait_after_core_reset`` takes the wait out, at 1.x and at
+       eight lanes.

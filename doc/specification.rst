@@ -238,15 +238,22 @@ that register when it starts. An apply therefore completes without descriptor
 traffic.
 
 After a core reset the core has no settings. A flip-flop that is 0 from the
-reset until the first set arrives keeps ``desc_ready`` at 0, and its level is
-synchronized into ``clk_cfg`` and registered there, where it starts a transfer
-of the held set. A transfer that starts once that register is already 1
-carries a mark with the held set, and a core without settings loads only a
-marked set. It acknowledges any other request without a load, so it never
-takes a set from before a configuration reset that follows its own within
-8 ns, even when a COMMAND write ends between the two. After a configuration
-reset the pending-apply flag comes up set, so the reset values of the registers
-are applied like any other set.
+reset until the first set arrives keeps ``desc_ready`` at 0. From the cycle
+after the reset ends a copy of it, held at 0 in reset, asks for the held set:
+it is synchronized into ``clk_cfg`` and registered there, where it starts a
+transfer. A core without settings loads only a request whose synchronized copy
+rises 15 ``clk_core`` cycles or more after its reset ended, and acknowledges
+any earlier one without a load. At the functional clocks that is 17.9 ns or
+more after the last fall of ``rst_core_n``, while a transfer that starts no
+later than the first ``clk_cfg`` edge of a configuration reset whose port fell
+within 8 ns of ``rst_core_n`` reaches the core within 15.8 ns of that fall. So
+the core never takes a set from before such a configuration reset, whatever
+COMMAND writes and core resets came before it, and the transfer that its own
+request starts always arrives after the wait. The flip-flop's own level is
+synchronized into ``clk_cfg`` as well and keeps the pending-apply flag at 1
+until the core has settings. After a configuration reset the pending-apply
+flag comes up set, so the reset values of the registers are applied like any
+other set.
 
 Each address generator flags a point for the out-of-window count in the first
 pass (slots 0 to 3) at edge 5. In release 1.0 the flag is set for every point

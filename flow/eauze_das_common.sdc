@@ -92,10 +92,10 @@ set_false_path -hold -from $reset_ports
 # path is bounded to one clk_core period with no hold check, so that a held word has settled at
 # the far side before its synchronized request or acknowledge can be seen there.
 set first_stages [get_cells u_cfg_cdc.u_sync_*.first_stage*]
-set held_set [get_cells {u_cfg_cdc.held_settings* u_cfg_cdc.held_clear u_cfg_cdc.held_answer}]
+set held_set [get_cells {u_cfg_cdc.held_settings* u_cfg_cdc.held_clear}]
 set held_set_loads [concat \
-  [get_cells {u_cfg_cdc.core_settings* u_cfg_cdc.count* u_cfg_cdc.settings_missing}] \
-  [get_pins {u_cfg_cdc.u_cg_count/ENA u_cfg_cdc.u_cg_core_settings/ENA}]]
+  [get_cells {u_cfg_cdc.core_settings* u_cfg_cdc.count*}] \
+  [get_pins u_cfg_cdc.u_cg_count/ENA]]
 set snapshot [get_cells {u_cfg_cdc.snapshot[*]}]
 set snapshot_loads [get_cells {u_cfg_cdc.oow_count[*]}]
 
@@ -105,8 +105,7 @@ set first_stage_inputs [get_pins -of_objects $first_stages -filter "lib_pin_name
 set_max_delay -ignore_clock_latency 943 -to $first_stage_inputs
 set_false_path -hold -to $first_stage_inputs
 
-# The held set, clear flag and answer mark (clk_cfg) load the current settings, clear the count
-# and decide whether a core without settings loads (clk_core).
+# The held set and clear flag (clk_cfg) load the current settings and clear the count (clk_core).
 set_max_delay -ignore_clock_latency 943 -from $held_set -to $held_set_loads
 set_false_path -hold -from $held_set -to $held_set_loads
 

@@ -1,8 +1,10 @@
 // Crossings between the register port on clk_cfg and the core on clk_core. The settings
 // travel as one held set with a four-phase request and acknowledge, and the core loads its
 // current-settings register on every request that rises while it is out of reset. After a
-// core reset the core asks for the held set again, and after a clk_cfg reset the reset set
-// is sent. The out-of-window count comes back as a snapshot that clk_cfg requests over and over.
+// core reset the core asks for the held set again and, until it has settings, loads only a
+// request that rises at least SETTINGS_WAIT cycles after the reset ends. After a clk_cfg
+// reset the reset set is sent. The out-of-window count comes back as a snapshot that
+// clk_cfg requests over and over.
 module das_cfg_cdc
   import das_pkg::*;
 (
@@ -26,6 +28,10 @@ module das_cfg_cdc
   input  logic        scan_en
 );
 
+  // clk_core cycles from the end of a core reset to the first cycle in which a core without
+  // settings may load (see settings_load)
+  localparam int SETTINGS_WAIT = 15;
+
   // clk_cfg side
   logic        apply_requested;
   logic        clear_requested;
@@ -33,12 +39,12 @@ module das_cfg_cdc
   logic        settings_request;
   logic        settings_acknowledge_sync;
   logic        settings_needed_sync;
+  logic        settings_missing_sync;
   logic        settings_needed;
   logic        settings_start;
   logic        held_clk;
   settings_t   held_settings;
   logic        held_clear;
-  logic        held_answer;
   logic        snapshot_request;
   logic        snapshot_acknowledge_sync;
   logic        snapshot_load;
@@ -49,6 +55,8 @@ module das_cfg_cdc
   logic        settings_acknowledge;
   logic        settings_load;
   logic        settings_missing;
+  logic        settings_asking;
+  logic [3:0]  settings_wait;
   logic        core_settings_clk;
   logic [1:0]  increment;
   logic        clear_count;
@@ -75,8 +83,14 @@ module das_cfg_cdc
 
   das_sync u_sync_settings_needed (
     .clk (clk_cfg),
-    .d   (settings_missing),
+    .d   (settings_asking),
     .q   (settings_needed_sync)
+  );
+
+  das_sync u_sync_settings_missing (
+    .clk (clk_cfg),
+    .d   (settings_missing),
+    .q   (settings_missing_sync)
   );
 
   das_sync u_sync_snapshot_request (
@@ -117,8 +131,10 @@ module das_cfg_cdc
   end
 
   // core asking for the held set
-  // The registered copy starts a transfer, and a transfer that starts while it is already
-  // up carries held_answer, the only kind of set that a core without settings loads.
+  // settings_needed is the registered copy of settings_asking, which rises in the first
+  // cycle after a core reset ends while the core has no settings, and it starts a transfer
+  // of the held set. settings_missing is synchronized too, so that APPLY_PENDING stays 1
+  // from the start of a core reset until the core has settings again.
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
       settings_needed <= 1'b0;
@@ -142,7 +158,7 @@ module das_cfg_cdc
   end
 
   assign apply_pending = apply_requested || clear_requested || settings_request
-                         || settings_acknowledge_sync || settings_needed_sync;
+                         || settings_acknowledge_sync || settings_missing_sync;
 
   // held set
   das_clock_gate u_cg_held (
@@ -153,35 +169,39 @@ module das_cfg_cdc
   );
 
   // The held set has no reset and changes only while both request and acknowledge are
-  // low, so it is steady whenever the core can load it. held_answer is settings_needed as
-  // it stood before the transfer's first edge, so it is 0 for a transfer that starts at the
-  // edge at which settings_needed rises.
+  // low, so it is steady whenever the core can load it.
   always_ff @(posedge held_clk) begin
     if (settings_start && apply_requested) begin
       held_settings <= cfg_settings;
     end
     if (settings_start) begin
       held_clear <= clear_requested;
-      held_answer <= settings_needed;
     end
   end
 
   // The crossing is only safe if the held set stays put while the core may load it.
-  held_steady: assert property (@(posedge clk_cfg) (settings_request || settings_acknowledge_sync) |=> $stable({held_settings, held_clear, held_answer}));
+  held_steady: assert property (@(posedge clk_cfg) (settings_request || settings_acknowledge_sync) |=> $stable({held_settings, held_clear}));
 
   // core acknowledge and load
   // The acknowledge follows the request in reset too, so a request that is already up
   // when a core reset ends is answered without a load. While its settings are missing the
-  // core loads only a set that carries held_answer, so it never takes a set whose transfer
-  // began before clk_cfg saw it asking, such as one that an overlapping clk_cfg reset cut
-  // short. A request passed over in this way is still acknowledged, and settings_needed
-  // starts a transfer that carries held_answer.
+  // core loads only a request whose synchronized copy rises SETTINGS_WAIT cycles or more
+  // after its reset ended (settings_wait at 0). At the functional clocks that is at least
+  // 17.9 ns after the last fall of rst_core_n (the reset ends 4 cycles after it at the
+  // earliest). A transfer that starts no later than the clk_cfg edge at which a
+  // configuration reset starts, with rst_cfg_n fallen within 8 ns of rst_core_n, starts
+  // within 12 ns of that fall, and its synchronized request rises within 4 clk_core cycles
+  // (3.77 ns) of its start. So the core never takes a set from before such a configuration
+  // reset, whatever resets came before. A request passed over is still acknowledged, and
+  // settings_needed starts another transfer. That one begins after clk_cfg has registered
+  // settings_asking, which rises only after the reset ends, so its synchronized request
+  // rises no sooner than cycle SETTINGS_WAIT after the reset and is loaded.
   always_ff @(posedge clk_core) begin
     settings_acknowledge <= settings_request_sync;
   end
 
   assign settings_load = settings_request_sync && !settings_acknowledge && !rst_core
-                         && (!settings_missing || held_answer);
+                         && (!settings_missing || settings_wait == '0);
 
   // current settings
   das_clock_gate u_cg_core_settings (
@@ -205,6 +225,24 @@ module das_cfg_cdc
       settings_missing <= 1'b1;
     end else if (settings_load) begin
       settings_missing <= 1'b0;
+    end
+  end
+
+  // settings_asking is 0 in reset, so clk_cfg registers a need only from the reset's end.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      settings_asking <= 1'b0;
+    end else begin
+      settings_asking <= settings_missing;
+    end
+  end
+
+  // cycles left after a core reset before a core without settings may load
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      settings_wait <= 4'(SETTINGS_WAIT);
+    end else if (settings_wait != '0) begin
+      settings_wait <= settings_wait - 4'd1;
     end
   end
 

@@ -56,12 +56,12 @@ output_ns = [0.0, 0.28]
 # settings and counter handshakes, each a two-flop das_sync
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.settings_request", "u_cfg_cdc.settings_acknowledge", "u_cfg_cdc.settings_missing", "u_cfg_cdc.snapshot_request", "u_cfg_cdc.snapshot_acknowledge"]
+from = ["u_cfg_cdc.settings_request", "u_cfg_cdc.settings_acknowledge", "u_cfg_cdc.settings_missing", "u_cfg_cdc.settings_asking", "u_cfg_cdc.snapshot_request", "u_cfg_cdc.snapshot_acknowledge"]
 reason = "request, acknowledge and needs-settings levels of the four-phase handshakes between clk_cfg and clk_core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.held_settings*", "u_cfg_cdc.held_clear", "u_cfg_cdc.held_answer"]
+from = ["u_cfg_cdc.held_settings*", "u_cfg_cdc.held_clear"]
 reason = "held settings set, stable while the request is high and loaded by the core on the synchronized request"
 
 [[crossing]]

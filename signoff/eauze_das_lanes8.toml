@@ -58,12 +58,12 @@ output_ns = [0.0, 0.28]
 # settings and counter handshakes, each a two-flop das_sync
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.settings_request", "u_cfg_cdc.settings_acknowledge", "u_cfg_cdc.settings_missing", "u_cfg_cdc.snapshot_request", "u_cfg_cdc.snapshot_acknowledge"]
+from = ["u_cfg_cdc.settings_request", "u_cfg_cdc.settings_acknowledge", "u_cfg_cdc.settings_missing", "u_cfg_cdc.settings_asking", "u_cfg_cdc.snapshot_request", "u_cfg_cdc.snapshot_acknowledge"]
 reason = "request, acknowledge and needs-settings levels of the four-phase handshakes between clk_cfg and clk_core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.held_settings*", "u_cfg_cdc.held_clear", "u_cfg_cdc.held_answer"]
+from = ["u_cfg_cdc.held_settings*", "u_cfg_cdc.held_clear"]
 reason = "held settings set, stable while the request is high and loaded by the core on the synchronized request"
 
 [[crossing]]
@@ -142,21 +142,23 @@ fails = "bench"
 patch = "tests/faults/lanes8_s5_held_set_reset.patch"
 fails = "bench"
 
-# D15: the answer mark follows the need as it arrives, so a core without settings takes the
-# pre-reset set when a COMMAND write ends just before a configuration reset. The locked
-# bench has no such reset timing, so the crossing testbench runs its command_reset test
-# alone, and the command fails unless it passes.
+# D15: a core without settings loads with no wait after its reset, so it takes a set from
+# before a configuration reset that follows its own within 8 ns, after a COMMAND write that
+# ends just before that reset or after an earlier core reset. The locked bench has no such
+# reset timing, so the crossing testbench runs its command_reset and second_core_reset
+# tests alone, and the command fails unless both pass.
 [[fault]]
-name = "d15_answer_from_arriving_need"
-patch = "tests/faults/lanes8_d15_answer_from_arriving_need.patch"
+name = "d15_no_wait_after_core_reset"
+patch = "tests/faults/lanes8_d15_no_wait_after_core_reset.patch"
 command = '''
 mkdir -p build/lanes8/cdc_fault && \
 verilator --binary --timing --assert -j 1 --timescale 1ps/10fs -Wno-fatal -Wno-lint -Wno-style \
   --top-module cfg_cdc_tb -Mdir build/lanes8/cdc_fault build/eco1/src/rtl/das_pkg.sv build/eco1/src/rtl/das_sync.sv build/eco1/src/rtl/das_clock_gate.sv build/eco1/src/rtl/das_reset_sync.sv build/eco1/src/rtl/das_regs.sv build/eco1/src/rtl/das_cfg_cdc.sv \
   tests/cdc/cfg_cdc_tb.sv > build/lanes8/cdc_fault/build.log 2>&1 && \
 build/lanes8/cdc_fault/Vcfg_cdc_tb +only=command_reset +seed=1 +verilator+seed+1 > build/lanes8/cdc_fault/run.log; \
-cat build/lanes8/cdc_fault/run.log; \
-grep -q "^BENCH PASS$" build/lanes8/cdc_fault/run.log
+build/lanes8/cdc_fault/Vcfg_cdc_tb +only=second_core_reset +seed=1 +verilator+seed+1 > build/lanes8/cdc_fault/run2.log; \
+cat build/lanes8/cdc_fault/run.log build/lanes8/cdc_fault/run2.log; \
+grep -q "^BENCH PASS$" build/lanes8/cdc_fault/run.log && grep -q "^BENCH PASS$" build/lanes8/cdc_fault/run2.log
 '''
 says = "core held a set other than the reset set before it arrived"
 
