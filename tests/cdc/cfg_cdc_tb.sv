@@ -791,6 +791,23 @@ module cfg_cdc_tb;
     count_first_set = 0;
   endtask
 
+  // From the next clk_core edge, for up to 400 cycles until the core holds the reset set,
+  // the first and last times at which it holds another set, and the first such set.
+  task automatic watch_until_reset_set(inout longint wrong_from, inout longint wrong_until,
+                                       inout settings_t wrong_set);
+    @(posedge clk_core);
+    for (int i = 0; i < 400; i++) begin
+      #1;
+      if (core_settings_valid && core_settings == SETTINGS_RESET) break;
+      if (core_settings_valid && wrong_from < 0) begin
+        wrong_from = $time;
+        wrong_set = core_settings;
+      end
+      if (core_settings_valid) wrong_until = $time;
+      @(posedge clk_core);
+    end
+  endtask
+
   // both resets around the end of a COMMAND write
   // rst_core_n falls up to 8 ns before the edge at which APPLY or CLEAR_COUNT alone is
   // written, and rst_cfg_n after that edge and no more than 8 ns after rst_core_n. The reset
@@ -858,17 +875,7 @@ module cfg_cdc_tb;
           end
           begin
             wait (rst_core == 1);
-            @(posedge clk_core);
-            for (int i = 0; i < 400; i++) begin
-              #1;
-              if (core_settings_valid && core_settings == SETTINGS_RESET) break;
-              if (core_settings_valid && wrong_from < 0) begin
-                wrong_from = $time;
-                wrong_set = core_settings;
-              end
-              if (core_settings_valid) wrong_until = $time;
-              @(posedge clk_core);
-            end
+            watch_until_reset_set(wrong_from, wrong_until, wrong_set);
           end
         join
 
@@ -983,17 +990,7 @@ module cfg_cdc_tb;
             // start of the second core reset: rst_core rises again after second_ps, or stays up
             #(second_ps - 100 + 1);
             if (!rst_core) wait (rst_core == 1);
-            @(posedge clk_core);
-            for (int i = 0; i < 400; i++) begin
-              #1;
-              if (core_settings_valid && core_settings == SETTINGS_RESET) break;
-              if (core_settings_valid && wrong_from < 0) begin
-                wrong_from = $time;
-                wrong_set = core_settings;
-              end
-              if (core_settings_valid) wrong_until = $time;
-              @(posedge clk_core);
-            end
+            watch_until_reset_set(wrong_from, wrong_until, wrong_set);
           end
         join
 
