@@ -276,6 +276,10 @@ proc buffer_gate_outputs {} {
     }
     set gate_output [$inst findITerm GCLK]
     set net [$gate_output getNet]
+    if {$net eq "NULL"} {
+      puts "clock tree: [$inst getName] drives no net"
+      continue
+    }
     lassign [$gate_output getAvgXY] found gate_x gate_y
     set far 0
     foreach iterm [$net getITerms] {
@@ -287,8 +291,14 @@ proc buffer_gate_outputs {} {
     if {$far <= 12 * $dbu} {
       continue
     }
-    set buffer [odb::dbInst_create $block $master "[$inst getName]_output_buffer"]
-    set gate_net [odb::dbNet_create $block "[$inst getName]_output"]
+    # A gate given a buffer in an earlier round can be back here once balancing has hung loads on
+    # its output, so the second buffer takes a number.
+    set name "[$inst getName]_output"
+    for {set index 1} {[$block findNet $name] ne "NULL"} {incr index} {
+      set name "[$inst getName]_output_$index"
+    }
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+    set gate_net [odb::dbNet_create $block $name]
     $gate_net setSigType CLOCK
     lassign [$inst getLocation] origin_x origin_y
     $buffer setLocation [expr {$origin_x + [[$inst getMaster] getWidth]}] $origin_y
@@ -302,46 +312,60 @@ proc buffer_gate_outputs {} {
   return $count
 }
 
+# The pass runs again after each balancing pass below, because those move clock pins and leaf
+# buffers up the tree onto nets that it had already judged. In run signoff-all-6 the port register
+# pass hung up to nine leaf buffers on the output of a u_fuse entry gate, an ICGx1, with nothing
+# to look at that net again: 165 ps of slew at FF and 70 ps of delay in the gate, so the groups
+# that it meant to bring forward came 130 ps after the mean, and the tree left CTS with 147 clock
+# pins over 60 ps.
 set gate_buffers 0
 set slew_resized 0
 set slew_split 0
-for {set round 1} {$round <= 6} {incr round} {
-  incr gate_buffers [buffer_gate_outputs]
-  estimate_parasitics -placement
-  sta::worst_slack -max
-  set over {}
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
-      continue
+proc repair_clock_slew {label} {
+  global block slew_limit buffer_sizes gate_sizes gate_buffers slew_resized slew_split
+  for {set round 1} {$round <= 6} {incr round} {
+    incr gate_buffers [buffer_gate_outputs]
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set over {}
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![is_buffer $inst] && ![is_gate $inst]} {
+        continue
+      }
+      if {[net_slew $net] > $slew_limit} {
+        lappend over $net
+      }
     }
-    set inst [$driver getInst]
-    if {![is_buffer $inst] && ![is_gate $inst]} {
-      continue
+    if {[llength $over] == 0} {
+      break
     }
-    if {[net_slew $net] > $slew_limit} {
-      lappend over $net
+    set unmended 0
+    foreach net $over {
+      if {[$net getFirstOutput] eq "NULL"} {
+        puts "clock tree: [$net getName] lost its driver"
+        continue
+      }
+      set inst [[$net getFirstOutput] getInst]
+      set bigger [next_size [$inst getMaster] [expr {[is_gate $inst] ? $gate_sizes : $buffer_sizes}]]
+      if {$bigger ne ""} {
+        $inst swapMaster $bigger
+        incr slew_resized
+      } elseif {[is_buffer $inst] && [llength [$net getITerms]] > 2} {
+        split_in_two $net
+        incr slew_split
+      } else {
+        incr unmended
+      }
     }
+    puts "clock tree: slew round $round $label, [llength $over] nets over the limit, $unmended left as they are"
   }
-  if {[llength $over] == 0} {
-    break
-  }
-  set unmended 0
-  foreach net $over {
-    set inst [[$net getFirstOutput] getInst]
-    set bigger [next_size [$inst getMaster] [expr {[is_gate $inst] ? $gate_sizes : $buffer_sizes}]]
-    if {$bigger ne ""} {
-      $inst swapMaster $bigger
-      incr slew_resized
-    } elseif {[is_buffer $inst] && [llength [$net getITerms]] > 2} {
-      split_in_two $net
-      incr slew_split
-    } else {
-      incr unmended
-    }
-  }
-  puts "clock tree: slew round $round, [llength $over] nets over the limit, $unmended left as they are"
 }
+repair_clock_slew "after the tree"
 puts "clock tree: $slew_resized tree drivers sized up and $slew_split nets split for clock slew"
 puts "clock tree: $gate_buffers clock gates given an output buffer"
 
@@ -467,6 +491,7 @@ foreach {level tolerance} {group 10 group 10 leaf 20} {
   }
   puts [format "clock tree: round %d by %s, mean arrival %.1f ps at ss, %d moved up, %d delayed" \
     $round $level [expr {$target * 1e12}] $moved $delayed]
+  repair_clock_slew "after balancing round $round"
 }
 
 # port registers
@@ -474,6 +499,8 @@ detailed_placement
 estimate_parasitics -placement
 lassign [balance_port_registers $report_dir/port_registers.rpt 25 25] realigned port_delayed
 puts "clock tree: $realigned port registers moved to another net or up the tree, $port_delayed delayed"
+repair_clock_slew "after the port registers"
+puts "clock tree: $slew_resized tree drivers sized up, $slew_split nets split and $gate_buffers gates given an output buffer in all"
 detailed_placement
 set chain_removed [centre_ungated_port_registers $report_dir/ungated_port_registers.rpt]
 puts "clock tree: $chain_removed delay buffers taken out above the ungated tree"
