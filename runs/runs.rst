@@ -69,6 +69,12 @@ faults-d15       f967d48  faults, 1.x, 2.0  \-       \-        \-       \-      
 signoff-all-5    a47e754  clean, 1.x        +6.24    0.0       +5.74    \-       0     50,242 cells        `settings_crossing.rst`_
 signoff-all-5    a47e754  ECO1 on 1.0.1     +6.24    0.0       +5.17    \-       0     50,257 cells        `settings_crossing.rst`_
 lanes8-run-6     a88c6fa  2.0.1, from route +4.82    0.0       +3.86    \-       0     82,611 cells        `settings_crossing.rst`_
+cdc-d15b-old     a88c6fa  crossing tb       \-       \-        \-       \-       \-    108 of 108 failed   `second_core_reset.rst`_
+cdc-d15b         8487268  crossing tb       \-       \-        \-       \-       \-    108 of 108 passed   `second_core_reset.rst`_
+faults-d15b      83e18dd  faults, 3 levels  \-       \-        \-       \-       \-    13, 1 and 18 caught `second_core_reset.rst`_
+signoff-all-6    8487268  clean, 1.x, ECO   -158.5   -13783.2  -52.5    \-       \-    50,370 synthesized  `second_core_reset.rst`_
+signoff-all-6    8487268  2.0, hold stage   +7.6     0.0       +5.26    \-       \-    82,737 synthesized  `second_core_reset.rst`_
+cts-trial-1      8f3dbf3  clock tree        -175.9   -5505.9   -116.6   \-       \-    1.0.2 placement     `second_core_reset.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -93,6 +99,7 @@ stopped at filler placement before writing its database.
 .. _clean_build.rst: clean_build.rst
 .. _release_2_0.rst: release_2_0.rst
 .. _settings_crossing.rst: settings_crossing.rst
+.. _second_core_reset.rst: second_core_reset.rst
 .. _place_timing.rst: place_timing.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst
@@ -154,6 +161,18 @@ script, given signoff-all-5's derivative stages up to the clock tree, whose
 inputs are unchanged (each stage was found up to date). Its first detailed
 route ran beside the 1.0.1 ECO stage's after the lock that makes them take
 turns was released by hand, which changes no result.
+
+Cdc-d15b-old is ``make cdc-sim`` with the testbench of 8487268, whose
+``second_core_reset`` test is new, on the crossing RTL of a88c6fa, and cdc-d15b
+the same on the RTL of 8487268. Faults-d15b is ``signoff run --only
+lock,design,bench,faults`` at each level in the working copy of 83e18dd, whose
+design 8487268 keeps.
+Signoff-all-6 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a
+clean checkout of 8487268 with an empty ``build/``. Its first row is the 1.x
+ECO stage, after which the chain was stopped by hand during its own checks;
+its second row is the 2.0 chain's hold stage, the last stage read before this
+table was written. Cts-trial-1 is the clock tree stage of 8f3dbf3 alone on
+signoff-all-6's placed 1.0.2 database, with slack before its timing repair.
 
 The project's own checks of utilization, Vt mix, gating share, port register
 skew, clock slew and idle and partial power on the placed and clock-tree

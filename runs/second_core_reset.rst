@@ -1,0 +1,162 @@
+Settings crossing after a second core reset
+===========================================
+
+The interface promises that after both resets the block accepts its first
+descriptor with the reset set, provided ``rst_cfg_n`` falls no later than 8 ns
+after ``rst_core_n``. Releases 1.0.1, 1.1.1 and 2.0.1 still broke that promise
+when an earlier core reset's settings were on their way: a first core reset
+alone, then, before its settings had arrived, a second core reset with a
+configuration reset within 8 ns of it. This record covers the fix, its tests
+and the new layouts of all three levels (review D15).
+
+Cause
+-----
+
+The held set carried ``held_answer``, the value of ``settings_needed`` before
+the transfer's first edge, and a core without settings loaded only a set that
+carried it. ``settings_needed`` is the registered ``clk_cfg`` copy of
+``settings_missing``, which stays 1 from the first core reset through the
+second. So once ``clk_cfg`` had registered the first reset's need, a transfer
+that started at the edge at which a configuration reset began carried the mark
+and the last applied set, and the core, just out of its second reset, loaded
+it. It then held that set as valid, so that the block accepts descriptors with
+it, until the reset set arrived (34.9 ns in the miss quoted under Tests).
+
+An APPLY or a CLEAR_COUNT alone that ends the cycle before that edge does the
+same with its own set.
+
+Fix
+---
+
+Commit 83e18dd. A core without settings loads only a request whose
+synchronized copy rises 15 ``clk_core`` cycles or more after its reset ended
+(``settings_wait``). A reset ends 4 cycles after the fall of ``rst_core_n`` at
+the earliest, so that is 17.9 ns or more after the last fall. A transfer that
+starts no later than the first ``clk_cfg`` edge of a configuration reset whose
+port fell within 8 ns of that fall starts within 12 ns of it, and its
+synchronized request rises within 4 ``clk_core`` cycles (3.77 ns): 15.8 ns at
+most. The need that starts the core's own transfer is now
+``settings_asking``, held at 0 in reset, so that transfer begins after the
+reset has ended and its synchronized request rises at cycle 15 or later. The
+level of ``settings_missing`` gets a synchronizer of its own for
+APPLY_PENDING, which stays 1 from the start of a core reset as before.
+
+``held_answer`` is gone, with its entry in the SDC's held-set exception and in
+the crossing lists. A tag counted up by the core at each reset was the other
+way considered; it needs a flip-flop with no reset, which the four-state reset
+simulation leaves unknown, and a single bit repeats after two resets.
+
+Tests
+-----
+
+``second_core_reset`` in the crossing testbench (commit 26ef8b5; 8487268 gives
+it and ``command_reset`` one shared watch) runs 48 steps
+of four rounds. A core reset alone falls 13 to 15.5 ns before a ``clk_cfg``
+edge E; across the steps ``rst_cfg_n`` falls 8 ns before E to 4 ns after it,
+and ``rst_core_n`` falls again 3 ns after to 8 ns before ``rst_cfg_n`` and 5.6
+to 14 ns after its first fall. The rounds have nothing else, an APPLY of new
+settings or a CLEAR_COUNT alone ending at the edge before E, or the second
+fall 2.1 to 2.8 ns after the first, inside the first reset. Every reset is at
+its minimum length. From the second core reset on, the core may hold no set
+but the reset set until it arrives.
+
+===================================== ======================= =====================
+``make cdc-sim``, 108 runs            RTL of a88c6fa          RTL of 8487268
+===================================== ======================= =====================
+Runs failed                           108                     0
+Rounds with a wrong set               47 to 71 of 192 a run   0
+Misses: none, APPLY, CLEAR_COUNT      2,402, 1,860, 1,858     0
+Misses: second fall inside the first  88                      0
+APPLY_PENDING after write or reset    11.68 to 16 cycles      13.41 to 16.27 cycles
+Core reset end to valid settings      31 to 46 cycles         38 to 49 cycles
+===================================== ======================= =====================
+
+Runs cdc-d15b-old and cdc-d15b, both with the testbench of 8487268. Every
+other test passed on both RTLs,
+``command_reset`` included. One miss of the old RTL::
+
+  second_core_reset miss: no write, rst_core_n fell at 1138 and 10022 ps and
+  rst_cfg_n at 11924 ps after a clk_cfg edge, core held the set applied before
+  from 204276433 to 204311324 ps
+
+The fault entry ``d15_no_wait_after_core_reset`` takes the wait out, and runs
+``command_reset`` and ``second_core_reset`` alone. Run faults-d15b
+(``signoff run --only lock,design,bench,faults`` in the working copy of
+83e18dd) caught 13 of 13 faults at 1.x, 1 of 1 at ECO1 and 18 of 18 at eight
+lanes, with lock, design and bench passing at all three. ``make reset-sim``
+passed on the new RTL (``desc_ready`` 26 cycles after the core reset).
+
+Layouts
+-------
+
+Run signoff-all-6 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a
+clean checkout of 8487268 with an empty ``build/``, the locked folder beside it
+and an empty HOME.
+It was started at 03:45 and stopped by hand on the 1.x side at 07:35, during
+the own checks after the views.
+
+Release 1.0.2 did not close. The new netlist has 50,370 cells (128 more than
+1.0.1's). After placement the worst setup slack at SS was -37.5 ps, and repair
+after the clock tree reached +0.2 ps at SS and +6.4 ps of hold at FF. The tree
+itself was poor, against 1.0.1's tree from the same scripts:
+
+================================== ===================== =====================
+Clock tree stage, ``clk_core``     1.0.1 (signoff-all-5) 1.0.2 (signoff-all-6)
+================================== ===================== =====================
+Insertion delay at SS, mean        384.4 ps              443.7 ps
+Skew at SS                         95.9 ps               174.0 ps
+Worst clock pin slew, stage report 30.6 ps               86.2 ps
+Clock pins over 60 ps              0                     147
+Clock pins moved by the group      22, 11, 34            34, 16, 49
+rounds
+Port registers moved               9                     198
+================================== ===================== =====================
+
+The route stage read -15.5 ps of setup at SS and +1.2 ps of hold at FF, and
+the ECO stage then found 324 port registers more than 42 ps from the mean.
+Moving them and routing every net again ended at -158.5 ps of setup at SS,
+-126.4 ps of hold at SS and -52.5 ps at FF, with 368 slew or capacitance
+violations. Sign-off was not run on that layout.
+
+The cause lies in the clock tree stage. On its database the u_fuse entry
+groups behind ``clknet_leaf_12_clk_core`` came 129 to 137 ps after the mean
+arrival at SS, and ``u_cg_product_cur`` 95 ps after it. The shortest hold path
+through ``u_fuse.g_entry[0].g_chunk[1].chunk_entry[25]`` shows why: the entry's
+clock gate, an ICGx1, drives nine leaf buffers, with 165 ps of slew and 70 ps
+of delay at FF on placement estimates. The balancing passes had moved those
+leaf buffers up onto the gate's output to bring its late registers forward,
+but the clock slew pass had run before them and nothing judged that net again,
+so every move made the group later. In signoff-all-5 the same groups lay
+within 19 ps of the mean and no leaf buffer was moved onto a gate.
+
+Commit 8f3dbf3 runs the clock slew pass again after each balancing round and
+after the port register pass. Run cts-trial-1 is the clock tree stage alone
+with that script on signoff-all-6's placed 1.0.2 database (8 threads):
+
+================================== ===================== =====================
+Clock tree stage, ``clk_core``     signoff-all-6         cts-trial-1
+================================== ===================== =====================
+Insertion delay at SS, mean        443.7 ps              496.1 ps
+Skew at SS                         174.0 ps              156.5 ps
+Worst clock pin slew, stage report 86.2 ps               32.9 ps
+Clock pins over 60 ps              147                   0
+Clock pins moved by the group      34, 16, 49            34, 11, 100
+rounds
+Port registers moved               198                   0
+================================== ===================== =====================
+
+The slew is mended, but the tree is still worse than 1.0.1's: the balancing
+rounds start from a mean arrival of 406.9 ps at SS (366.0 ps for 1.0.1), and
+the leaf round moved 100 pins up. Its first attempt stopped in the second slew
+pass on a gate output net of the same name made in the first; the second
+buffer of a gate now takes a numbered name. Cts-trial-1 was not routed.
+
+Release 2.0.2's chain of signoff-all-6 ran on the script before 8f3dbf3. Its
+first detailed route held the lock that makes detailed routes take turns
+while the 1.x ECO stage waited 47 minutes; the lock was released by hand at
+06:11, and no result depends on it. By the stages' own figures its ECO stage
+ended at +7.6 ps of setup at SS and -1.2 ps of hold at FF with both corners
+loaded, and the hold stage, with FF alone, read +5.26 ps (func) and +13.98 ps
+(shift) and changed nothing. It was in its final stages, with no sign-off
+verdict, when this record was written. Those figures judge the RTL at eight
+lanes; a layout made with 8f3dbf3 will differ from the clock tree on.

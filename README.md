@@ -16,7 +16,11 @@ four-lane grade it derives from, one query-head every 32 cycles on 198.396 x
 127.440 um; 1.1 changes one counting rule of 1.0 as an ECO on its layout.
 Releases 1.0.1, 1.1.1 and 2.0.1 are the same three levels with the settings
 crossing mended, so that after both resets the core takes the reset set first
-(Eauze-DAS design review, D15), and each is laid out anew.
+(Eauze-DAS design review, D15), and each is laid out anew. They still let the
+core take a pre-reset set when a second core reset comes, with the
+configuration reset, while the first one's settings are on their way. The RTL
+of `83e18dd` mends that case too; its layouts, releases 1.0.2, 1.1.2 and
+2.0.2, are not signed off yet (see Closed and open).
 
 ![release 2.0.1 layout](runs/release_2_0_1_layout.jpg)
 
@@ -76,7 +80,30 @@ source at `LANES` = 8, and its outline is that of 2.0.
 The earlier releases 1.0 (`1e16a19`), 1.1 (`a786530`) and 2.0 (the design of
 `291098e`) carry the crossing fault of D15. Their records stay in `runs/`.
 
+The RTL of `83e18dd` mends the rest of D15: a core without settings loads only
+a request that its synchronizer raises 15 `clk_core` cycles or more after its
+reset ended, so it takes no set from before a configuration reset that follows
+its own within 8 ns, whatever core resets came before. The crossing testbench's
+`second_core_reset` fails on the RTL of `a88c6fa` (108 of 108 runs) and passes
+on the new RTL, and the faults check catches the wait taken out at 1.x and at
+eight lanes ([Settings crossing after a second core reset](runs/second_core_reset.rst)).
+The first `make signoff` of it, signoff-all-6 from a clean checkout of
+`8487268`, did not close 1.0.2: its clock tree came out with clock pins over
+their slew limit and port registers up to 140 ps after the mean, and the ECO
+stage ended at -158.5 ps of setup at SS. Its 1.x chain was stopped during the
+own checks, with no sign-off run.
+
 Open:
+- Releases 1.0.2, 1.1.2 and 2.0.2, with the mended crossing, are not laid out
+  and signed off; one `make signoff` from a clean checkout must still build
+  and sign off all three levels. Since `8f3dbf3` the clock tree stage repairs
+  clock slew again after each pass that moves clock pins. On signoff-all-6's
+  placed 1.0.2 database that took the clock pins over 60 ps from 147 to 0, but
+  the tree still came out with 156.5 ps of skew and a mean insertion delay of
+  496.1 ps at SS, against 95.9 and 384.4 ps for 1.0.1, and it has not been
+  routed. Release 2.0.2's chain of signoff-all-6 (on the script before
+  `8f3dbf3`) passed its ECO and hold stages (+7.6 ps of setup at SS, +5.26 ps
+  of hold at FF alone, by the stages' own figures) and had no sign-off verdict when this was written.
 - `partial_power` at both 1.x releases, 56.8% against 45% (signoff-all-5).
 - Hold at FF at 2.0.1 is +3.9 ps on `desc_valid` to `u_intake.desc_ready_reg`,
   which flat timing at the top must confirm, and setup at SS is +4.8 ps.
@@ -85,6 +112,9 @@ Open:
   and early sign-off runs of 1.0 and 1.1 joined it.
 - No single `make signoff` at `a88c6fa` has built all three levels. Signoff-all-5
   (1.x, at `a47e754`) and lanes8-run-6 (2.0.1) stand for it.
+- The clock tree stage's result depends on the netlist more than it should:
+  1.0.1's tree and 1.0.2's, from the same scripts and a netlist 128 cells
+  larger, differ by 78 ps of skew at SS (signoff-all-5, signoff-all-6).
 - Flat timing of a top and a top power grid against the abstract are not run.
 - ECO1's routed database is not reproducible byte for byte: `flow/eco1.tcl`
   sorts the nets to route by object handle, so their wires are replayed in
