@@ -170,8 +170,8 @@ design 8487268 keeps.
 Signoff-all-6 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a
 clean checkout of 8487268 with an empty ``build/``. Its first row is the 1.x
 ECO stage, after which the chain was stopped by hand during its own checks;
-its second row is the 2.0 chain's hold stage, the last stage read before this
-table was written. Cts-trial-1 is the clock tree stage of 8f3dbf3 alone on
+its second row is the 2.0 chain's hold stage; that chain was stopped by hand
+in its views stage. Cts-trial-1 is the clock tree stage of 8f3dbf3 alone on
 signoff-all-6's placed 1.0.2 database, with slack before its timing repair.
 
 The project's own checks of utilization, Vt mix, gating share, port register

@@ -157,6 +157,6 @@ while the 1.x ECO stage waited 47 minutes; the lock was released by hand at
 06:11, and no result depends on it. By the stages' own figures its ECO stage
 ended at +7.6 ps of setup at SS and -1.2 ps of hold at FF with both corners
 loaded, and the hold stage, with FF alone, read +5.26 ps (func) and +13.98 ps
-(shift) and changed nothing. It was in its final stages, with no sign-off
-verdict, when this record was written. Those figures judge the RTL at eight
+(shift) and changed nothing. It was stopped by hand in its views stage at
+08:36, with no sign-off verdict. Those figures judge the RTL at eight
 lanes; a layout made with 8f3dbf3 will differ from the clock tree on.

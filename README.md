@@ -103,7 +103,8 @@ Open:
   496.1 ps at SS, against 95.9 and 384.4 ps for 1.0.1, and it has not been
   routed. Release 2.0.2's chain of signoff-all-6 (on the script before
   `8f3dbf3`) passed its ECO and hold stages (+7.6 ps of setup at SS, +5.26 ps
-  of hold at FF alone, by the stages' own figures) and had no sign-off verdict when this was written.
+  of hold at FF alone, by the stages' own figures) and was stopped in its
+  views stage, with no sign-off verdict.
 - `partial_power` at both 1.x releases, 56.8% against 45% (signoff-all-5).
 - Hold at FF at 2.0.1 is +3.9 ps on `desc_valid` to `u_intake.desc_ready_reg`,
   which flat timing at the top must confirm, and setup at SS is +4.8 ps.
