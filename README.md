@@ -108,9 +108,10 @@ Open:
 - `partial_power` at both 1.x releases, 56.8% against 45% (signoff-all-5).
 - Hold at FF at 2.0.1 is +3.9 ps on `desc_valid` to `u_intake.desc_ready_reg`,
   which flat timing at the top must confirm, and setup at SS is +4.8 ps.
-- CI takes longer than its 20-minute aim: 1,812 s on an idle machine at
-  `a6f3da5` (ci-10), against 1,351 s at `c3a3550` before the two syntheses
-  and early sign-off runs of 1.0 and 1.1 joined it.
+- CI takes longer than its 20-minute aim: 1,703 s at `bcc9f7f` (ci-11) and
+  1,812 s on an idle machine at `a6f3da5` (ci-10), against 1,351 s at
+  `c3a3550` before the two syntheses and early sign-off runs of 1.0 and 1.1
+  joined it.
 - No single `make signoff` at `a88c6fa` has built all three levels. Signoff-all-5
   (1.x, at `a47e754`) and lanes8-run-6 (2.0.1) stand for it.
 - The clock tree stage's result depends on the netlist more than it should:
@@ -149,9 +150,9 @@ Verilator, Icarus Verilog, KLayout with its Python module, ImageMagick's
   `scan-sim`, `reset-sim`, `cdc-sim` and `operand-hold`.
 
 A stage runs again only when the content of its inputs or its settings
-changes, and the thread count is one of them. CI passed at `a6f3da5` in
-1,812 s with the locked folder beside a clean clone and an empty HOME, on an
-otherwise idle machine (ci-10). From an empty `build/`, `make signoff` at `a47e754` built
+changes, and the thread count is one of them. CI passed at `bcc9f7f` in
+1,703 s with the locked folder beside a clean clone and an empty HOME (ci-11),
+and at `a6f3da5` in 1,812 s on an otherwise idle machine (ci-10). From an empty `build/`, `make signoff` at `a47e754` built
 and signed off 1.0.1 and 1.1.1 in 3 h 57 min, largest process 23.1 GB
 (signoff-all-5). Its 2.0 chain stopped in the route stage on the fault that
 `a88c6fa` mends, so it exited with status 2, and lanes8-run-6 then built and
