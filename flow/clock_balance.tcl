@@ -389,9 +389,10 @@ proc balance_port_registers {report_file tolerance_ps reach_um} {
 
   # late leaves
   # A leaf behind a clock gate whose registers are late on average, with a late port register on
-  # it, moves up: its buffer's input skips the buffer above it. Leaves of the ungated tree stay,
-  # because its trunk drives leaves all over the die, and three leaves moved up onto it made the
-  # other ungated port registers 12 ps later, and nine more up to 100 ps later.
+  # it, moves up: its buffer's input skips the buffer above it, unless the net above is the clock
+  # gate's own output (see the balancing rounds of the clock tree stage). Leaves of the ungated
+  # tree stay, because its trunk drives leaves all over the die, and three leaves moved up onto it
+  # made the other ungated port registers 12 ps later, and nine more up to 100 ps later.
   set raised {}
   dict for {pin corners} $latencies {
     set iterm [sta::sta_to_db_pin $pin]
@@ -412,6 +413,10 @@ proc balance_port_registers {report_file tolerance_ps reach_um} {
       continue
     }
     set above [[[$parent getInst] findITerm A] getNet]
+    set above_driver [$above getFirstOutput]
+    if {$above_driver ne "NULL" && [is_gate [$above_driver getInst]]} {
+      continue
+    }
     [$leaf_buffer findITerm A] disconnect
     [$leaf_buffer findITerm A] connect $above
     lappend raised [$net getName]

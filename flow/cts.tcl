@@ -312,12 +312,11 @@ proc buffer_gate_outputs {} {
   return $count
 }
 
-# The pass runs again after each balancing pass below, because those move clock pins and leaf
-# buffers up the tree onto nets that it had already judged. In run signoff-all-6 the port register
-# pass hung up to nine leaf buffers on the output of a u_fuse entry gate, an ICGx1, with nothing
-# to look at that net again: 165 ps of slew at FF and 70 ps of delay in the gate, so the groups
-# that it meant to bring forward came 130 ps after the mean, and the tree left CTS with 147 clock
-# pins over 60 ps.
+# The pass runs once, on the tree as built. Run again after each balancing round (cts-trial-1),
+# it sized up and split the nets that balancing had just loaded, which made those branches later
+# again: the mean arrival rose by 10 and 12 ps in the first two rounds, and the last round moved
+# 100 leaves. The balancing passes below instead move no load onto a clock gate's output, where
+# the slew came from (see there).
 set gate_buffers 0
 set slew_resized 0
 set slew_split 0
@@ -383,6 +382,10 @@ detailed_placement
 # below the top buffer of their own tree. A last round treats each leaf the same way, with a wider
 # tolerance, because a late leaf of the ungated tree put a port register 48 ps after the mean,
 # beyond the 47 ps that sign-off allows.
+# No move lands on a clock gate's output net. With the script before this rule, on signoff-all-6's
+# placed 1.0.2 database (run cts-diag-1), the leaf round hung 24 leaf buffers on the outputs of
+# seven clock gates, all ICGx1, and the port register pass 17 more, until four u_fuse entry gates
+# drove nine each; their delay grew and those groups came 130 ps late.
 proc input_pin {inst} {
   return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
 }
@@ -471,6 +474,9 @@ foreach {level tolerance} {group 10 group 10 leaf 20} {
       while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
         set net [[[$driver getInst] findITerm A] getNet]
         set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [is_gate [$driver getInst]]} {
+          break
+        }
         set there [expr {$driver eq "NULL" ? 0.0 : [arrival_at $driver]}]
         set error [expr {$late + $there - $here}]
         if {abs($error) < abs($best_error)} {
@@ -491,7 +497,6 @@ foreach {level tolerance} {group 10 group 10 leaf 20} {
   }
   puts [format "clock tree: round %d by %s, mean arrival %.1f ps at ss, %d moved up, %d delayed" \
     $round $level [expr {$target * 1e12}] $moved $delayed]
-  repair_clock_slew "after balancing round $round"
 }
 
 # port registers
@@ -499,8 +504,6 @@ detailed_placement
 estimate_parasitics -placement
 lassign [balance_port_registers $report_dir/port_registers.rpt 25 25] realigned port_delayed
 puts "clock tree: $realigned port registers moved to another net or up the tree, $port_delayed delayed"
-repair_clock_slew "after the port registers"
-puts "clock tree: $slew_resized tree drivers sized up, $slew_split nets split and $gate_buffers gates given an output buffer in all"
 detailed_placement
 set chain_removed [centre_ungated_port_registers $report_dir/ungated_port_registers.rpt]
 puts "clock tree: $chain_removed delay buffers taken out above the ungated tree"
