@@ -75,6 +75,9 @@ faults-d15b      83e18dd  faults, 3 levels  \-       \-        \-       \-      
 signoff-all-6    8487268  clean, 1.x, ECO   -158.5   -13783.2  -52.5    \-       \-    50,370 synthesized  `second_core_reset.rst`_
 signoff-all-6    8487268  2.0, hold stage   +7.6     0.0       +5.26    \-       \-    82,737 synthesized  `second_core_reset.rst`_
 cts-trial-1      8f3dbf3  clock tree        -175.9   -5505.9   -116.6   \-       \-    1.0.2 placement     `second_core_reset.rst`_
+cts-diag-1       8487268  clock tree rounds \-       \-        \-       \-       \-    41 moves onto gates `second_core_reset.rst`_
+cts-diag-2       8f3dbf3  clock tree rounds \-       \-        \-       \-       \-    1.0.1 and 1.0.2     `second_core_reset.rst`_
+cts-trial-2      d8d3612  clock tree rounds \-       \-        \-       \-       \-    1.0.2 and 2.0.2     `second_core_reset.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -173,6 +176,10 @@ ECO stage, after which the chain was stopped by hand during its own checks;
 its second row is the 2.0 chain's hold stage; that chain was stopped by hand
 in its views stage. Cts-trial-1 is the clock tree stage of 8f3dbf3 alone on
 signoff-all-6's placed 1.0.2 database, with slack before its timing repair.
+Cts-diag-1 is the clock tree stage of 8487268 stopped after its balancing
+rounds on signoff-all-6's placed 1.0.2 database, cts-diag-2 that of 8f3dbf3 on
+the placed 1.0.1 and 1.0.2 databases of signoff-all-5 and signoff-all-6, and cts-trial-2 the stage of d8d3612 stopped before its bank
+clocks, on both placed databases of signoff-all-6; none times the result.
 
 The project's own checks of utilization, Vt mix, gating share, port register
 skew, clock slew and idle and partial power on the placed and clock-tree

@@ -151,6 +151,54 @@ the leaf round moved 100 pins up. Its first attempt stopped in the second slew
 pass on a gate output net of the same name made in the first; the second
 buffer of a gate now takes a numbered name. Cts-trial-1 was not routed.
 
+Run cts-diag-1 is the clock tree stage of 8487268 on the same database (4
+threads), stopped after its balancing rounds, with each move printed. Its
+rounds moved as many pins as signoff-all-6's (34, 16 and 49). The leaf round
+hung 24 leaf buffers, each 20 to 25 ps late, on the outputs of seven clock
+gates, all ICGx1, up to six on one; signoff-all-6's port register pass hung 17
+more on four of them, until the entry gates behind ``clknet_leaf_12_clk_core``
+drove nine each. Each move was judged on the arrivals before it and none on
+the gate's own delay, which grew with every load.
+
+Run cts-diag-2 is the stage of 8f3dbf3, stopped after its rounds, on the placed
+1.0.1 database of signoff-all-5 and the placed 1.0.2 database of
+signoff-all-6 (4 threads each), with the database written before the rounds.
+Up to there both scripts are the same. The tree as built for 1.0.2 was about
+as wide as 1.0.1's but 41 ps later: register clock arrivals at SS ran from
+319.6 to 466.7 ps, mean 406.9 ps, against 298.9 to 441.7 ps, mean 366.0 ps.
+On 1.0.1's database the slew passes between rounds undid the balance too: the
+mean arrival went from 366.0 to 394.8 and 406.3 ps over the rounds (366.0,
+367.1 and 369.5 ps in signoff-all-5), and the leaf round moved 103 pins (34 in
+signoff-all-5).
+
+Commit d8d3612 takes 8f3dbf3's extra slew passes back and lets no balancing
+move, in the rounds or in the port register pass, land on a clock gate's
+output net. Run cts-trial-2 is a copy of that stage, stopped before the bank
+clocks, on the placed databases of both levels of signoff-all-6 (4 threads;
+it differs from d8d3612 only in a rule that never fired). Arrivals are of
+every register clock pin at SS on placement estimates, stand-in flops of the
+banks included:
+
+=============================== ==================== =====================
+1.0.2, ``clk_core`` at SS        tree as built        after the port pass
+=============================== ==================== =====================
+signoff-all-6 (8487268)          319.6 to 466.7 ps    port registers up to
+                                                      +140.9 ps
+cts-trial-2 (d8d3612)            319.6 to 466.7 ps    387.6 to 435.7 ps,
+                                                      mean 409.0 ps
+Variant, one moved pin a net a   319.6 to 466.7 ps    394.7 to 474.3 ps
+round, three group rounds
+=============================== ==================== =====================
+
+The tree as built is the same for all three rows; its figure is cts-diag-2's.
+In cts-trial-2 the port registers lay from -21.3 to +29.7 ps of the mean
+before their pass (1.0.1 in signoff-all-5: -23.7 to +30.4 ps). The variant
+left small late groups (``u_win_hist.u_cg_address`` +54 ps) behind, since
+each could move only onto a net that no other head had taken, and was not
+kept. At eight lanes cts-trial-2 made the same rounds and moves as the script
+of 8487268 (14, 3 and 64 moved up; port registers -17.4 to +56.7 ps before
+their pass), since no move there lands on a gate.
+
 Release 2.0.2's chain of signoff-all-6 ran on the script before 8f3dbf3. Its
 first detailed route held the lock that makes detailed routes take turns
 while the 1.x ECO stage waited 47 minutes; the lock was released by hand at
