@@ -78,6 +78,9 @@ cts-trial-1      8f3dbf3  clock tree        -175.9   -5505.9   -116.6   \-      
 cts-diag-1       8487268  clock tree rounds \-       \-        \-       \-       \-    41 moves onto gates `second_core_reset.rst`_
 cts-diag-2       8f3dbf3  clock tree rounds \-       \-        \-       \-       \-    1.0.1 and 1.0.2     `second_core_reset.rst`_
 cts-trial-2      d8d3612  clock tree rounds \-       \-        \-       \-       \-    1.0.2 and 2.0.2     `second_core_reset.rst`_
+signoff-all-7    d8d3612  clean, 1.0.2      +11.54   0.0       +6.08    \-       0     50,362 cells        `second_core_reset.rst`_
+signoff-all-7    d8d3612  ECO1 on 1.0.2     +11.54   0.0       +6.08    \-       0     50,308 cells        `second_core_reset.rst`_
+signoff-all-7    d8d3612  2.0.2             -9.04    -9.04     +5.26    \-       0     82,729 cells        `second_core_reset.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -180,6 +183,9 @@ Cts-diag-1 is the clock tree stage of 8487268 stopped after its balancing
 rounds on signoff-all-6's placed 1.0.2 database, cts-diag-2 that of 8f3dbf3 on
 the placed 1.0.1 and 1.0.2 databases of signoff-all-5 and signoff-all-6, and cts-trial-2 the stage of d8d3612 stopped before its bank
 clocks, on both placed databases of signoff-all-6; none times the result.
+Signoff-all-7 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a
+clean checkout of d8d3612 with an empty ``build/``; its rows are sign-off's
+figures at each level.
 
 The project's own checks of utilization, Vt mix, gating share, port register
 skew, clock slew and idle and partial power on the placed and clock-tree

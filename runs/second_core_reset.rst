@@ -207,4 +207,71 @@ ended at +7.6 ps of setup at SS and -1.2 ps of hold at FF with both corners
 loaded, and the hold stage, with FF alone, read +5.26 ps (func) and +13.98 ps
 (shift) and changed nothing. It was stopped by hand in its views stage at
 08:36, with no sign-off verdict. Those figures judge the RTL at eight
-lanes; a layout made with 8f3dbf3 will differ from the clock tree on.
+lanes.
+
+Signoff-all-7
+-------------
+
+Run signoff-all-7 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a
+clean checkout of d8d3612 with an empty ``build/``, the locked folder beside it
+and an empty HOME, started at 10:45. It took 4 h 54 min (largest process 23.3
+GB) and exited with status 2. The lock that makes detailed routes take
+turns was released by hand at 12:48, so that the 1.x ECO stage's route ran
+beside the 2.0 route stage's instead of waiting for it; no result depends on
+the lock.
+
+The 1.0.2 tree came out narrower than 1.0.1's, and its stages closed with more
+margin:
+
+=================================== ===================== =====================
+``clk_core``, 1.x                   1.0.1 (signoff-all-5) 1.0.2 (signoff-all-7)
+=================================== ===================== =====================
+Tree stage, insertion at SS         384.4 ps mean,        430.7 ps mean,
+                                    95.9 ps skew          48.2 ps skew
+Clock pins over 60 ps               0                     0
+Port registers moved                9                     3
+Tree stage after repair, SS / FF    +5.2 / +9.7 ps        -3.4 / +7.9 ps
+Route stage, setup SS / hold FF     +1.0 / -3.4 ps        +3.4 / -4.8 ps
+ECO stage, setup SS / hold FF       +6.1 / +7.1 ps        +4.6 / +10.7 ps
+Sign-off, setup SS / hold FF        +6.24 / +5.74 ps      +11.54 / +6.08 ps
+Sign-off port skew at SS            35.7 ps               23.7 ps
+Idle power, of full load            13.6%                 15.01%
+=================================== ===================== =====================
+
+Sign-off of 1.0.2: ``SIGNOFF PASS eauze_das: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, record``, with its 13 faults caught. The own
+checks passed but power: idle came to 2.655 of 17.684 mW, 15.01% of full load
+against at most 15%, and one descriptor per 64 cycles to 57.4% against 45%
+(``make power-targets TARGETS_STAGE=final``, TT). The clock group of idle
+power rose from 1.627 to 1.893 mW, because the later tree needs longer matched
+delay chains on the bank clock branches (148 cells named ``bank_clock*`` in the
+final DEF, 90 at 1.0.1). The partial
+miss is listed as before, and the idle miss was not, so ``make signoff`` failed
+on it.
+
+Release 1.1.2, ECO1 on the 1.0.2 database, gave ``SIGNOFF PASS eauze_das_eco1:
+30 passed; not applicable: antenna, rebuilt, levels, record`` with the same
+timing (+11.54 ps of setup at SS, +6.08 ps of hold at FF) and the same two
+power misses (15.01% and 57.4%). Both misses are now listed
+(``idle_power``, ``partial_power``).
+
+Release 2.0.2 built the same databases as signoff-all-6 up to the route stage
+(equal checksums of the clock tree and routed databases), and its ECO and hold
+stages read the same figures: +7.6 ps of setup at SS, and +5.26 ps of hold at
+FF alone with no change made. Sign-off then failed one setup item::
+
+  FAIL  slack        41 of 42 items passed, 486 s
+        fail setup/func/SS: -0.009035 ns (at least 0), desc_valid to
+        u_intake.desc_ready_reg/D; 1 of 13596 endpoints miss, by 0.009035 ns in all
+
+The path runs through ``hold7443``, an HB4xp67 that the ECO stage inserted for
+hold at FF (63.7 ps at SS). The ECO stage read +7.58 ps on the same path, with
+the same data arrival (225.9 ps after the input delay) and the same required
+time (1,220.8 ps). The whole difference lies in the arrival of the port's
+reference clock pin, 374.3 ps in the ECO stage and 390.9 ps in sign-off
+(``u_router_hist.pixel[30]``), about 5% more, the size of the late derate.
+Why the flow's session reads that reference with less derate was not checked
+in this run. The verdict was ``SIGNOFF FAIL eauze_das_lanes8 (not signed off): 28 passed;
+failed: slack; not applicable: frozen, antenna, rebuilt, levels, record``,
+with its 18 faults caught and hold at +5.26 ps at FF. The own checks at eight lanes all passed (idle
+9.0%, one descriptor per 64 cycles 31.8%).
