@@ -6,17 +6,17 @@ eight ``fakeram_256x64`` SRAMs inside, built at ``LANES`` = 4 and timed at
 943 ps (``clk_core``) and 4.0 ns (``clk_cfg``) at SS with 5% OCV. All four
 copies are the same GDS and are placed, powered, clocked, reset and tested
 alike. What the ports do is defined in the Eauze-DAS interface, and how the
-block works in the Eauze-DAS specification. Release 2.0.1, the eight-lane
-derivative, is covered in its own section (`Release 2.0.1 (eight lanes)`_).
+block works in the Eauze-DAS specification. Release 2.0.2, the eight-lane
+derivative, is covered in its own section (`Release 2.0.2 (eight lanes)`_).
 
-Release 1.0.1 is release 1.0 with the settings crossing mended (the
-Eauze-DAS design review, item D15). The figures below are those of its layout,
-from run signoff-all-5: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
-from a clean checkout of commit a47e754 with an empty ``build/``. Its sign-off
-state and what stays open are in `Open items`_. Every table of figures names
-its run, and those of release 1.1.1, the ECO on this layout, come from the same
-run (`Release 1.1 (ECO1)`_). Figures that rest on the SRAM's typical-only
-Liberty are marked as estimates.
+Release 1.0.2 is release 1.0 with the settings crossing mended, also for a
+second core reset (the Eauze-DAS design review, item D15). The figures below
+are those of its layout, from run signoff-all-7: ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` from a clean checkout of commit d8d3612 with an empty
+``build/``. Its sign-off state and what stays open are in `Open items`_. Every
+table of figures names its run, and those of release 1.1.2, the ECO on this
+layout, come from the same run (`Release 1.1 (ECO1)`_). Figures that rest on
+the SRAM's typical-only Liberty are marked as estimates.
 
 Abstract
 --------
@@ -30,8 +30,8 @@ The macro's origin is its lower left corner.
 =========== ============ ============ ============ =============
 Outline     Width        Height       Area         Run
 =========== ============ ============ ============ =============
-Die         198.396 um   127.440 um   25,283.6 um2 signoff-all-5
-Core        189.756 um   118.800 um   22,543.0 um2 signoff-all-5
+Die         198.396 um   127.440 um   25,283.6 um2 signoff-all-7
+Core        189.756 um   118.800 um   22,543.0 um2 signoff-all-7
 =========== ============ ============ ============ =============
 
 Pins
@@ -64,7 +64,7 @@ From north to south the west edge carries the current-map offsets
 pins sit above the current-map banks. The pins of scan chain 15, the
 ``clk_cfg`` chain, sit beside the register port. The other chains alternate
 input and output from chain 0 eastward. The counts and positions were read from
-the LEF and the database of run signoff-all-5. The LEF also has the supply pins ``VDD``
+the LEF and the database of run signoff-all-7. The LEF also has the supply pins ``VDD``
 and ``VSS``, 72 shapes each on M9 (`Power grid`_).
 
 Routing blockage
@@ -80,20 +80,20 @@ must be planned for it. The supply via stacks pass through M2 to M8.
 Layer Use inside the block                           Signal wire  In the LEF
 ===== ============================================== ============ ================
 M1    cell rails, cell pins                          0 um         obstructed
-M2    signals                                        100,173 um   obstructed
-M3    signals                                        95,786 um    obstructed
-M4    signals, SRAM pins and supply stripes, west    41,820 um    obstructed, pins
+M2    signals                                        95,771 um    obstructed
+M3    signals                                        93,987 um    obstructed
+M4    signals, SRAM pins and supply stripes, west    38,515 um    obstructed, pins
       and east pins
-M5    signals, north and south pins                  14,920 um    obstructed, pins
-M6    signals                                        24,950 um    obstructed
-M7    signals                                        304 um       obstructed
+M5    signals, north and south pins                  15,791 um    obstructed, pins
+M6    signals                                        28,008 um    obstructed
+M7    signals                                        149 um       obstructed
 M8    core ring (north and south sides), via pads    0 um         obstructed
 M9    supply straps, core ring (east and west        0 um         obstructed, pins
       sides)
 Pad   not used                                       0 um         free
 ===== ============================================== ============ ================
 
-The wire lengths are sign-off's routing figures of run signoff-all-5.
+The wire lengths are sign-off's routing figures of run signoff-all-7.
 
 Power grid
 ~~~~~~~~~~
@@ -108,16 +108,16 @@ ring sides on M9 are the supply pins.
 ======================== =============== ================ ======================= =============
 Shape                    Width           Pitch, each net  Position (um)           Run
 ======================== =============== ================ ======================= =============
-M9 straps, VSS           0.60 um         2.70 um, 70      left edges x 5.37 to    signoff-all-5
+M9 straps, VSS           0.60 um         2.70 um, 70      left edges x 5.37 to    signoff-all-7
                                                           191.67, y 1.30 to
                                                           126.14
-M9 straps, VDD           0.60 um         2.70 um, 70      left edges x 6.72 to    signoff-all-5
+M9 straps, VDD           0.60 um         2.70 um, 70      left edges x 6.72 to    signoff-all-7
                                                           193.02, y 1.30 to
                                                           126.14
-M9 ring, VDD             0.96 um         \-               x 1.30 and 196.136      signoff-all-5
-M9 ring, VSS             0.96 um         \-               x 2.76 and 194.676      signoff-all-5
-M8 ring, VDD             0.96 um         \-               y 1.30 and 125.18       signoff-all-5
-M8 ring, VSS             0.96 um         \-               y 2.76 and 123.72,      signoff-all-5
+M9 ring, VDD             0.96 um         \-               x 1.30 and 196.136      signoff-all-7
+M9 ring, VSS             0.96 um         \-               x 2.76 and 194.676      signoff-all-7
+M8 ring, VDD             0.96 um         \-               y 1.30 and 125.18       signoff-all-7
+M8 ring, VSS             0.96 um         \-               y 2.76 and 123.72,      signoff-all-7
                                                           broken over the banks
 ======================== =============== ================ ======================= =============
 
@@ -146,19 +146,20 @@ left.
 Figure                          VDD               VSS               Run
 =============================== ================= ================= =============
 Limit, both levels together     3%                3%
-Block's own drop (estimate)     0.57% (4.00 mV)   0.85% (5.98 mV)   signoff-all-5
-Left for the top                2.43%             2.15%             signoff-all-5
-Power in the analysis           64.6 mW           64.6 mW           signoff-all-5
+Block's own drop (estimate)     0.64% (4.47 mV)   0.82% (5.72 mV)   signoff-all-7
+Left for the top                2.36%             2.18%             signoff-all-7
+Power in the analysis           64.8 mW           64.8 mW           signoff-all-7
 =============================== ================= ================= =============
 
 The analysis ran at TT (0.70 V) with sign-off's own workload, and the power
 includes the SRAMs' 48.1 mW, which is the typical-only Liberty plus 3 mW for
-each bank. The worst VDD point is at ``clkbuf_1_0_0_clk_core_split101``
-(57.13, 68.31 um), in the middle band, and the worst VSS point at
-``place1905`` (53.24, 119.34 um), beside the west end of the current-map bank
-row near the north edge. Because the block's figure treats each M9 strap as
-ideal along its whole length, the drop along the straps between the top's V9
-arrays counts against the top's share.
+each bank. The worst VDD point is at
+``clkbuf_0_clk_core_regs_split142_split155`` (145.48, 85.59 um), just east of
+the current-map bank row near its south edge, and the worst VSS point at
+``bank_clock_head_2`` (117.61, 5.40 um), at the south end of the pin channel
+between the last two history-map banks. Because the block's figure treats
+each M9 strap as ideal along its whole length, the drop along the straps
+between the top's V9 arrays counts against the top's share.
 
 Clocks
 ------
@@ -176,31 +177,34 @@ its limit is wider.
 Clock       Corner Mode  Mean      Earliest to     Skew     Port registers, worst Run
                          insertion latest                   from mean (limit)
 =========== ====== ===== ========= =============== ======== ===================== =============
-clk_core    SS     func  333.8 ps  297.6 to 390.1  92.5 ps  35.7 ps (47.2)        signoff-all-5
-clk_core    TT     func  250.7 ps  225.3 to 290.1  64.8 ps  30.5 ps (47.2)        signoff-all-5
-clk_core    FF     func  204.1 ps  184.5 to 235.5  51.0 ps  27.7 ps (47.2)        signoff-all-5
-clk_core    SS     shift 333.8 ps  297.6 to 390.1  92.5 ps  35.7 ps (500)         signoff-all-5
-clk_core    TT     shift 250.7 ps  225.3 to 290.1  64.8 ps  30.5 ps (500)         signoff-all-5
-clk_core    FF     shift 204.1 ps  184.5 to 235.5  51.0 ps  27.7 ps (500)         signoff-all-5
-clk_cfg     SS     func  139.4 ps  131.0 to 149.2  18.2 ps  8.4 ps (200)          signoff-all-5
-clk_cfg     TT     func  103.8 ps  97.8 to 110.8   13.0 ps  6.1 ps (200)          signoff-all-5
-clk_cfg     FF     func  84.2 ps   79.2 to 89.7    10.5 ps  5.0 ps (200)          signoff-all-5
-clk_cfg     SS     shift 139.4 ps  131.0 to 149.2  18.2 ps  8.4 ps (500)          signoff-all-5
-clk_cfg     TT     shift 103.8 ps  97.8 to 110.8   13.0 ps  6.1 ps (500)          signoff-all-5
-clk_cfg     FF     shift 84.2 ps   79.2 to 89.7    10.5 ps  5.0 ps (500)          signoff-all-5
+clk_core    SS     func  376.7 ps  352.1 to 405.9  53.8 ps  23.7 ps (47.2)        signoff-all-7
+clk_core    TT     func  280.8 ps  262.7 to 300.3  37.6 ps  18.0 ps (47.2)        signoff-all-7
+clk_core    FF     func  227.9 ps  212.0 to 246.9  34.9 ps  18.8 ps (47.2)        signoff-all-7
+clk_core    SS     shift 376.7 ps  352.1 to 405.9  53.8 ps  23.7 ps (500)         signoff-all-7
+clk_core    TT     shift 280.8 ps  262.7 to 300.3  37.6 ps  18.0 ps (500)         signoff-all-7
+clk_core    FF     shift 227.9 ps  212.0 to 246.9  34.9 ps  18.8 ps (500)         signoff-all-7
+clk_cfg     SS     func  135.8 ps  129.8 to 144.0  14.2 ps  5.8 ps (200)          signoff-all-7
+clk_cfg     TT     func  101.4 ps  97.5 to 107.0   9.5 ps   3.8 ps (200)          signoff-all-7
+clk_cfg     FF     func  82.3 ps   78.8 to 86.6    7.8 ps   2.9 ps (200)          signoff-all-7
+clk_cfg     SS     shift 135.8 ps  129.8 to 144.0  14.2 ps  5.8 ps (500)          signoff-all-7
+clk_cfg     TT     shift 101.4 ps  97.5 to 107.0   9.5 ps   3.8 ps (500)          signoff-all-7
+clk_cfg     FF     shift 82.3 ps   78.8 to 86.6    7.8 ps   2.9 ps (500)          signoff-all-7
 =========== ====== ===== ========= =============== ======== ===================== =============
 
 The figures are those of ``make clock-targets CLOCK_TARGETS_STAGE=final`` on
-the final database of run signoff-all-5, over 4,913 ``clk_core`` and 306
-``clk_cfg`` registers. The worst port register of ``clk_core`` is
-``u_fuse.count[3]`` (result port) at every corner; sign-off's own port skew
-check read the same 35.7, 30.5 and 27.7 ps. The eight SRAM clock pins are left out of these
-figures; their branches run from the clock root through delay chains matched,
-at FF, to the registers that feed each bank.
+the final database of run signoff-all-7, over 4,918 ``clk_core`` and 307
+``clk_cfg`` registers. The worst port register of ``clk_core`` belongs to the
+result port at every corner, but it is a different one at each:
+``u_fuse.g_entry[2].g_chunk[1].chunk_entry[1]`` at SS,
+``u_fuse.g_entry[1].g_chunk[0].chunk_entry[12]`` at TT and
+``u_fuse.read_select[20]`` at FF. Sign-off's own port skew check found the
+same registers at the same 23.7, 18.0 and 18.8 ps. The eight SRAM clock pins
+are left out of these figures. Their branches run from the clock root through
+delay chains matched, at FF, to the registers that feed each bank.
 
 Because the block's port budgets count from the mean arrival, the top must
 clock the registers that talk to a copy as if they sat at that mean. At SS, for
-example, the top's ``clk_core`` must reach the block's pin 333.8 ps before
+example, the top's ``clk_core`` must reach the block's pin 376.7 ps before
 those registers. The Liberty views give the tree's earliest and latest arrival
 as the clock pin's minimum and maximum clock tree path. The two clocks are
 asynchronous in functional mode, and every crossing between them is handled
@@ -212,11 +216,10 @@ Port budgets
 The block was closed to these delays outside it, each counted from the mean
 arrival of the port's clock at the block's registers. That reference is
 measured on the layout, and the hand-off SDC writes it out as the clock pin of
-one register near the mean (``u_intake.cur_y[3]`` for ``clk_core`` and
-``u_regs.settings[23]`` for ``clk_cfg`` in the functional view of run
-signoff-all-5). Every minimum
-delay is 0, so inputs may change from the mean arrival onward, and the block's
-outputs hold their value at least until then.
+one register near the mean (``u_win_hist.bank_address[29]`` for ``clk_core``
+and ``u_regs.settings[53]`` for ``clk_cfg`` in the functional view of run
+signoff-all-7). Every minimum delay is 0, so inputs may change from the mean
+arrival onward, and the block's outputs hold their value at least until then.
 
 =================== ====================================== ======== ========= =========
 Interface           Ports                                  Clock    Input     Output
@@ -312,20 +315,20 @@ lockup latch. The chains were stitched by clock leaf in the clock tree stage.
 A chain inverts once at each flop (the ASAP7 scan flop has only ``QN``), so a
 chain with an odd number of flops returns its ``scan_in`` bits inverted.
 
-============================ ======== ====== ========== ============ =============
-Chains                       Clock    Flops  Polarity   Shift time   Run
-                                      each              at 100 MHz
-============================ ======== ====== ========== ============ =============
-0, 1, 3, 5, 6, 8, 10, 11, 13 clk_core 327    inverted   3.27 us      signoff-all-5
-2, 4, 7, 9, 12, 14           clk_core 328    true       3.28 us      signoff-all-5
-15                           clk_cfg  304    true       3.04 us      signoff-all-5
-============================ ======== ====== ========== ============ =============
+=================================== ======== ====== ========== ============ =============
+Chains                              Clock    Flops  Polarity   Shift time   Run
+                                             each              at 100 MHz
+=================================== ======== ====== ========== ============ =============
+0, 3, 7, 11                         clk_core 327    inverted   3.27 us      signoff-all-7
+1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14 clk_core 328    true       3.28 us      signoff-all-7
+15                                  clk_cfg  305    inverted   3.05 us      signoff-all-7
+=================================== ======== ====== ========== ============ =============
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those of
 ``make scan-sim SCAN_SIM_STAGE=final``, which shifted every chain of the final
-netlist of run signoff-all-5 and passed with the SRAMs unchanged. A full load takes 328
-shift cycles. The four reset synchronizer flops are in no chain, because they
-have an asynchronous reset and no scan twin.
+netlist of run signoff-all-7 and passed with the SRAMs unchanged. A full load
+takes 328 shift cycles. The four reset synchronizer flops are in no chain,
+because they have an asynchronous reset and no scan twin.
 
 ==================== ============= =========== ================== =================
 Mode                 ``test_mode`` ``scan_en`` ``clk_core``       ``clk_cfg``
@@ -345,24 +348,32 @@ Power
 
 The figures are the power of one copy at the typical corner (TT, 0.70 V,
 25 C) with extracted wires, from the bench's three runs on the final netlist
-of run signoff-all-5 (``make power-targets TARGETS_STAGE=final``), as described in the run record Power at idle, partial and full
-load. Every SRAM figure rests on the SRAM's typical-only Liberty, which charges
-each bank on every clock edge, and is an estimate.
+of run signoff-all-7 (``make power-targets TARGETS_STAGE=final``), as described
+in the run record Power at idle, partial and full load. Every SRAM figure
+rests on the SRAM's typical-only Liberty, which charges each bank on every
+clock edge, and is an estimate.
 
 ============= ========= ============= ============ ============= =============== =============
 Load          Bench run Standard      Of full load SRAMs         Copy total      Run
                         cells                      (estimate)    (estimate)
 ============= ========= ============= ============ ============= =============== =============
-full load     workload  17.40 mW      100%         23.89 mW      41.29 mW        signoff-all-5
-idle          idle      2.37 mW       13.6%        23.85 mW      26.23 mW        signoff-all-5
-partial load  sparse    9.89 mW       56.8%        23.87 mW      33.76 mW        signoff-all-5
+full load     workload  17.68 mW      100%         23.89 mW      41.58 mW        signoff-all-7
+idle          idle      2.66 mW       15.01%       23.85 mW      26.51 mW        signoff-all-7
+partial load  sparse    10.15 mW      57.4%        23.87 mW      34.02 mW        signoff-all-7
 ============= ========= ============= ============ ============= =============== =============
 
-Four copies at full load draw about 165 mW at TT (estimate). Full load is one
-query-head every 32 cycles, and partial load one descriptor every 64 cycles.
-For the top's IR-drop analysis sign-off takes each copy at its own run's power,
-64.6 mW in signoff-all-5, which includes 3 mW for each bank on top of the SRAM
-Liberty.
+Full load is one query-head every 32 cycles, and partial load one descriptor
+every 64 cycles. At idle the standard cells draw 2.655 mW of the 17.684 mW at
+full load, or 15.01%, which misses the specification's limit of at most 15%.
+Most of it is clock power. The tree's mean insertion rose in this layout, so
+the matched delay chains on the bank clock branches grew from 37 to 62 cells,
+and the clock group of the idle figure draws 1.893 mW against 1.627 mW in
+release 1.0.1. Partial load, at 57.4%, misses its limit of 45% as before
+(`Open items`_).
+
+Four copies at full load draw about 166 mW at TT (estimate). For the top's
+IR-drop analysis sign-off takes each copy at its own run's power, 64.8 mW in
+signoff-all-7, which includes 3 mW for each bank on top of the SRAM Liberty.
 
 Hand-off views
 --------------
@@ -394,7 +405,7 @@ constraints are the functional SDC less ``set_driving_cell``, which would
 otherwise be counted into every arc of the clock port, and they are kept beside
 it as ``eauze_das_CORNER.model.sdc``. The SPEF comes from one extraction with
 the kit's rules and serves every corner. The views that these notes describe
-are those that run signoff-all-5 wrote to ``build/flow/views/``.
+are those that run signoff-all-7 wrote to ``build/flow/views/``.
 
 The kit has no GDS for ``fakeram_256x64``, so the eight banks are empty cells
 in the block's GDS, and the top's stream-out must allow that cell to stay
@@ -411,16 +422,16 @@ flat timing run of the top with the block's netlist and each copy's SPEF
 Release 1.1 (ECO1)
 ------------------
 
-Release 1.1.1 is release 1.0.1 with one functional change, made as an ECO on
-the 1.0.1 layout: OOW_COUNT no longer counts points whose weight is 0 (the
+Release 1.1.2 is release 1.0.2 with one functional change, made as an ECO on
+the 1.0.2 layout: OOW_COUNT no longer counts points whose weight is 0 (the
 Eauze-DAS interface, Out-of-window counter). Ports, pins, outline, the place of
-every 1.0.1 cell and the clock tree are those of release 1.0.1, so a top built
-on the 1.0.1 views takes the 1.1.1 views in their place without other changes.
-Two gates were added in front of the two ``outside`` flops, and 79 spare groups
+every 1.0.2 cell and the clock tree are those of release 1.0.2, so a top built
+on the 1.0.2 views takes the 1.1.2 views in their place without other changes.
+Two gates were added in front of the two ``outside`` flops, and 81 spare groups
 were kept for the next change. Only the nets whose pins changed were routed
-again, and every other wire is the 1.0.1 wire (``runs/eco1.rst``).
+again, and every other wire is the 1.0.2 wire (``runs/eco1.rst``).
 
-``make eco1-views`` builds ECO1 on a release 1.0.1 database that ``make views``
+``make eco1-views`` builds ECO1 on a release 1.0.2 database that ``make views``
 has built, and writes its views under ``build/eco1/``:
 
 ======================= ============================================== ====================
@@ -439,7 +450,7 @@ SDC, functional mode    ``build/eco1/views/eauze_das_func.sdc``        ``make ec
 SDC, scan shift mode    ``build/eco1/views/eauze_das_shift.sdc``       ``make eco1-views``
 ======================= ============================================== ====================
 
-They are written by the same scripts as the 1.0.1 views, each Liberty model in
+They are written by the same scripts as the 1.0.2 views, each Liberty model in
 a session with its own corner only.
 
 Spare cells
@@ -464,52 +475,55 @@ SDFHx1_ASAP7_75t_R  1     scan flop, output QN
 =================== ===== ====================================================
 
 A group's nine cells stand side by side in one row, on free sites that no
-1.0.1 M2 wire crosses, because the flop has M2 in its layout and every input is
-reached on M2. Such stretches lie where the 1.0.1 cells are sparse, so every
+1.0.2 M2 wire crosses, because the flop has M2 in its layout and every input is
+reached on M2. Such stretches lie where the 1.0.2 cells are sparse, so every
 group sits level with one of the two rows of banks, beside the core's edges and
 the banks. None lies between y 46.32 and 81.12 um, the height of the dense
-band between the rows. Over the standard-cell area, taken as every site of the
-placement rows, the nearest group is 15 um away at the median and at most
-53 um (Manhattan). The farthest point lies east of the banks at the height of
-the band (x 163, y 62 um). Inside the band itself a point is at most 36 um from
-a group, at the band's west edge, so a change in the band must route that far.
+band between the rows, although ``spare_79`` stands in the cell row that
+crosses the band's north edge, at the foot of the channel between the last
+two current-map banks. Over the standard-cell area, taken as every site of the
+placement rows, the nearest group is 11 um away at the median and at most
+49 um (Manhattan). The farthest point lies east of the banks at the height of
+the band (x 156, y 63 um). Inside the band itself a point is at most 36 um from
+a group, at x 99 um, where the two middle banks of each row abut and no channel
+opens, so a change in the band must route that far.
 
 ======================================================== ====== =============
 Region                                                   Groups Run
 ======================================================== ====== =============
-West of the banks (x below 55 um)                        29     signoff-all-5
-East of the banks (x above 143.5 um)                     23     signoff-all-5
-Channels between the banks, north and south rows         27     signoff-all-5
-Band between the two rows of banks (y 46.32 to 81.12 um) 0      signoff-all-5
+West of the banks (x below 55 um)                        30     signoff-all-7
+East of the banks (x above 143.5 um)                     24     signoff-all-7
+Channels between the banks, north and south rows         27     signoff-all-7
+Band between the two rows of banks (y 46.32 to 81.12 um) 0      signoff-all-7
 ======================================================== ====== =============
 
 ``build/eco1/flow/eco/eco1_markers.txt`` gives every spare cell's box, from
-which the table above is counted by each group's tie cell. One of the 80 groups
-placed (``spare_28``) was taken out again, because the router's check on the
-patched database found a marker on it that could not be mended without moving
-1.0.1 wires.
+which the table above is counted by each group's tie cell. All 81 groups placed
+were kept. The router's check on the patched database found one marker, a
+corner spacing on M3 at (71.66, 52.12 um) on a patch net, so the ECO's 87 nets
+were routed again with a keep-out on M3 over the marker, and the second check
+found none.
 
-Release 2.0.1 (eight lanes)
+Release 2.0.2 (eight lanes)
 ---------------------------
 
-Release 2.0.1 is the eight-lane derivative, the level ``eauze_das_lanes8``,
-with the settings crossing mended as in release 1.0.1. It is the function of
-release 1.1.1 built with ``LANES`` = 8, so a query-head takes 16 cycles
+Release 2.0.2 is the eight-lane derivative, the level ``eauze_das_lanes8``,
+with the settings crossing mended as in release 1.0.2. It is the function of
+release 1.1.2 built with ``LANES`` = 8, so a query-head takes 16 cycles
 instead of 32 (the Eauze-DAS specification, section Eight-lane derivative
 (release 2.0)). Ports, registers, clocks, resets, modes and port budgets are
 those of release 1.x. It has its own outline and about 60% more cells, so for
 the top it is a new macro (`Changes for the top`_). ``make lanes8-views``
 builds it under ``build/lanes8/flow/`` at 7 threads (``LANES8_CORES``) from
-the release 1.1.1 copy of the sources with ``EAUZE_DAS_LANES`` defined as 8.
+the release 1.1.2 copy of the sources with ``EAUZE_DAS_LANES`` defined as 8.
 
-The figures below come from run lanes8-run-6, ``make lanes8-signoff
-SIGNOFF_ARGS=--record`` in a clean checkout of commit a88c6fa. Its stages up
-to the clock tree are those of run signoff-all-5, which had the same inputs
-and which make found up to date. From routing onward the layout was built
-anew. The run's own checks at eight lanes all passed, and the sign-off command
-ended with ``SIGNOFF PASS eauze_das_lanes8: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, record``. It ran with ``--record``, not with the
-release bars.
+The figures below come from run signoff-all-7, the run of release 1.x, which
+built every stage of this level as well. The run's own checks at eight lanes
+all passed, but the sign-off command ended with ``SIGNOFF FAIL
+eauze_das_lanes8 (not signed off): 28 passed; failed: slack; not applicable:
+frozen, antenna, rebuilt, levels, record``. One setup path at SS misses by
+9.04 ps (`Timing at the descriptor port`_), so release 2.0.2 is not signed
+off. The run used ``--record``, not the release bars.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -521,8 +535,8 @@ and each edge keeps its 1.x order, spread over the longer edge.
 =========== ============ ============ ============ ================
 Outline     Width        Height       Area         Run
 =========== ============ ============ ============ ================
-Die         226.152 um   144.720 um   32,728.7 um2 lanes8-run-6
-Core        217.512 um   136.080 um   29,599.0 um2 lanes8-run-6
+Die         226.152 um   144.720 um   32,728.7 um2 signoff-all-7
+Core        217.512 um   136.080 um   29,599.0 um2 signoff-all-7
 =========== ============ ============ ============ ================
 
 ====== ===== ==== =============================================================== ===================
@@ -538,7 +552,7 @@ south  M5    30   ``scan_in[14:0]``, ``scan_out[14:0]``                         
 ====== ===== ==== =============================================================== ===================
 
 The counts and positions were read from the LEF and the final DEF of run
-lanes8-run-6, and the core starts at (4.32, 4.32) um. The fill pins sit
+signoff-all-7, and the core starts at (4.32, 4.32) um. The fill pins sit
 over the current-map banks (x 44.33 to 132.81 um), and ``desc_valid`` is at
 y 81.372 um. ``VDD`` and ``VSS`` have 82 shapes each on M9, 80 straps of
 0.60 um at 2.70 um for each net and two ring sides (`Power grid`_), and M1 to
@@ -554,76 +568,83 @@ and the port register limit is 5% of the period in func and 500 ps in shift.
 Clock       Corner Mean      Earliest to     Skew     Port registers, worst Run
                    insertion latest                   from mean (limit)
 =========== ====== ========= =============== ======== ===================== ================
-clk_core    SS     374.4 ps  347.7 to 395.3  47.6 ps  25.4 ps (47.2 / 500)  lanes8-run-6
-clk_core    TT     279.0 ps  258.5 to 295.7  37.2 ps  18.2 ps (47.2 / 500)  lanes8-run-6
-clk_core    FF     227.0 ps  209.1 to 243.8  34.7 ps  15.5 ps (47.2 / 500)  lanes8-run-6
-clk_cfg     SS     135.0 ps  129.1 to 143.9  14.8 ps  6.0 ps (200 / 500)    lanes8-run-6
-clk_cfg     TT     100.9 ps  97.0 to 107.0   10.0 ps  3.9 ps (200 / 500)    lanes8-run-6
-clk_cfg     FF     81.8 ps   78.3 to 86.7    8.4 ps   3.3 ps (200 / 500)    lanes8-run-6
+clk_core    SS     358.6 ps  328.5 to 382.6  54.1 ps  16.9 ps (47.2 / 500)  signoff-all-7
+clk_core    TT     266.8 ps  248.5 to 286.3  37.8 ps  19.6 ps (47.2 / 500)  signoff-all-7
+clk_core    FF     216.4 ps  204.3 to 240.4  36.1 ps  24.0 ps (47.2 / 500)  signoff-all-7
+clk_cfg     SS     134.4 ps  129.4 to 141.7  12.3 ps  4.9 ps (200 / 500)    signoff-all-7
+clk_cfg     TT     100.4 ps  96.9 to 105.1   8.2 ps   2.9 ps (200 / 500)    signoff-all-7
+clk_cfg     FF     81.3 ps   77.7 to 84.9    7.2 ps   2.0 ps (200 / 500)    signoff-all-7
 =========== ====== ========= =============== ======== ===================== ================
 
 The insertion delays are those of ``make clock-targets`` in both modes
 (``build/targets/lanes8/final/clock/func.log`` and ``shift.log``). The port
 register column is sign-off's port skew check, whose worst ``clk_core``
-register is ``u_router_hist.step_y_odd[7]`` at SS and TT and
-``u_fuse.g_entry[4].g_chunk[0].chunk_entry[107]`` at FF. The top's
-``clk_core`` must reach the block's pin 374.4 ps at SS before the registers
-that talk to a copy, 40.6 ps earlier than for release 1.x.
+register is ``u_fill.write_data[8]`` (fill port) at SS and
+``u_intake.reserved[3]`` (result port) at TT and FF. The top's ``clk_core``
+must reach the block's pin 358.6 ps at SS before the registers that talk to a
+copy, 18.1 ps later than for release 1.x.
 
 Port slack
 ~~~~~~~~~~
 
-Every interface meets the budgets of `Port budgets`_. The functional view
-takes the mean arrival at the clock pin of ``u_interp_hist.row_even[73]``
-(``clk_core``) and ``u_regs.settings[100]`` (``clk_cfg``). The table gives each
-group's worst path in functional mode from sign-off's path lists
+Every interface but the descriptor port meets the budgets of `Port budgets`_.
+The functional view takes the mean arrival at the clock pin of
+``u_router_hist.lane_weight_x_even[21]`` (``clk_core``) and
+``u_regs.settings[43]`` (``clk_cfg``). The table gives each group's worst path
+in functional mode from sign-off's path lists
 (``build/signoff/eauze_das_lanes8/timing/func/SS/sta.tsv`` and ``FF/sta.tsv``).
 Shift mode reads the same hold, and its scan ports keep over 6.5 ns of setup.
 
 ===================== ========= ============== ============= ================
 Interface             Budget    Setup at SS    Hold at FF    Run
 ===================== ========= ============== ============= ================
-Descriptor, west      613 ps    +4.82 ps       +3.86 ps      lanes8-run-6
-Window fill, north    425 ps    +15.07 ps      +30.34 ps     lanes8-run-6
-Results, east         380 ps    +73.80 ps      +48.96 ps     lanes8-run-6
-Register port, south  2.0 ns    +1,392.76 ps   +16.08 ps     lanes8-run-6
-Scan chains 0 to 14   282.9 ps  +316.92 ps     +20.44 ps     lanes8-run-6
-Scan chain 15         1,200 ps  +2,611.47 ps   +23.61 ps     lanes8-run-6
+Descriptor, west      613 ps    -9.04 ps       +5.26 ps      signoff-all-7
+Window fill, north    425 ps    +72.25 ps      +20.94 ps     signoff-all-7
+Results, east         380 ps    +124.39 ps     +53.29 ps     signoff-all-7
+Register port, south  2.0 ns    +1,294.71 ps   +16.96 ps     signoff-all-7
+Scan chains 0 to 14   282.9 ps  +256.73 ps     +17.13 ps     signoff-all-7
+Scan chain 15         1,200 ps  +2,624.18 ps   +22.24 ps     signoff-all-7
 ===================== ========= ============== ============= ================
 
-Hold at the descriptor port
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing at the descriptor port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The smallest margin is hold at FF from ``desc_valid`` to
-``u_intake.desc_ready_reg/D``, +3.86 ps in both modes. The hold stage
-(``make lanes8-hold``), which judges FF alone as sign-off does, read +3.86 ps
-in func and +6.14 ps in shift. No endpoint was under its 3.0 ps margin, so it
+Both of the smallest margins start at ``desc_valid``. Setup at SS to
+``u_intake.desc_ready_reg/D`` reads -9.04 ps, the only endpoint of 13,596
+that misses, and hold at FF to ``u_intake.first_pass/D`` reads +5.26 ps in
+both modes. The two paths share the input buffer and the first two gates
+behind the pin.
+
+The setup path carries a hold buffer (``HB4xp67_ASAP7_75t_L``, 63.7 ps at SS)
+in front of ``desc_ready_reg``. It was placed by the hold repair of the ECO
+stage (``make lanes8-eco``), which inserted 102 hold buffers against -17.5 ps
+of hold at FF and then read a worst setup slack of +7.6 ps at SS in the
+flow's own timing. Sign-off counts the budget at SS from the clock pin of
+``u_router_hist.pixel[30]`` and reads -9.04 ps on this path. The hold stage
+(``make lanes8-hold``), which judges FF alone as sign-off does, read +5.26 ps
+in func and +13.98 ps in shift. No endpoint was under its 3.0 ps margin, so it
 made no flavour change.
 
-The margin is small because the register is clocked late against the point
-from which the budget counts. The budget lets ``desc_valid`` change from the
-mean arrival onward, which the FF hold check takes at the clock pin of
-``u_interp_hist.row_difference[63]`` (227.0 ps, the mean at FF) with the early
-derate, at 209.5 ps. The capture clock of the register arrives with the late
-derate at 254.9 ps, 45.4 ps later. Taken midway between early and late, as the
-budgets count arrivals, the register sits 9.7 ps after the mean in the
-clock-targets log. The other 35.7 ps is the spread between early and late
-analysis, about half of it on the reference and half on the capture clock.
-None of it is given back, because the two branches part at the clock port. The data
-path takes 62.8 ps against the 58.9 ps that those 45.4 ps, 8 ps of
-uncertainty and 5.5 ps of library hold ask for. It is also the register's
-setup path at SS, with +40.9 ps, so a wider margin costs setup at SS whatever
-the method, a delay cell or a clock change included. For the top this means:
+The hold margin is small because ``first_pass`` is clocked late against the
+point from which the budget counts. The FF hold check takes the mean arrival
+at the clock pin of ``u_fuse.g_entry[7].g_chunk[0].g_tag.tag_entry[3]``
+(216.4 ps, the mean at FF) with the early derate, at 199.0 ps. The capture
+clock of the register arrives with the late derate at 248.5 ps, 49.5 ps later,
+and none of it is given back, because the two branches part at the clock port.
+The data path takes 67.7 ps against the 62.4 ps that those 49.5 ps, 8 ps of
+uncertainty and 4.9 ps of library hold ask for. For the top this means:
 
 * The register that drives ``desc_valid`` must be clocked at the block's mean
   arrival, as for every port, and never earlier. At FF the top's ``clk_core``
-  reaches the block's pin 227.0 ps before that register.
-* The budget counts no delay outside the block, so the clock-to-output of that
-  register and its route to the west edge add to the +3.86 ps.
-* Flat timing of the top must confirm the path at FF in both modes, because
-  the sign-off command's closing notes report hold inside a block 4 to 6 ps
-  worse there than alone. Where it reads below 0, delay ``desc_valid`` on the
-  top's side of the pin and count that delay at SS against the top's 613 ps.
+  reaches the block's pin 216.4 ps before that register.
+* At SS ``desc_valid`` must arrive 9.04 ps earlier than its 613 ps budget
+  allows until the block meets setup. The budget counts no delay outside the
+  block, so the clock-to-output of the top's register and its route to the
+  west edge add to the +5.26 ps of hold.
+* Flat timing of the top must confirm the hold path at FF in both modes,
+  because the sign-off command's closing notes report hold inside a block 4 to
+  6 ps worse there than alone. A delay on the top's side of the pin would
+  mend hold there only at the cost of setup at SS, which already misses.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -641,9 +662,9 @@ and are estimates.
 Load          Activity      Window (ns)       Standard  Of full SRAMs      Copy total Run
                                               cells     load    (estimate) (estimate)
 ============= ============= ================= ========= ======= ========== ========== ================
-full load     workload.saif 2,173 to 6,083    30.05 mW  100%    23.89 mW   53.94 mW   lanes8-run-6
-idle          idle.saif     185 to 3,957      2.58 mW   8.6%    23.85 mW   26.43 mW   lanes8-run-6
-partial load  sparse.saif   2,135 to 6,420    9.44 mW   31.4%   23.86 mW   33.31 mW   lanes8-run-6
+full load     workload.saif 2,173 to 6,083    30.01 mW  100%    23.89 mW   53.90 mW   signoff-all-7
+idle          idle.saif     185 to 3,957      2.72 mW   9.0%    23.85 mW   26.57 mW   signoff-all-7
+partial load  sparse.saif   2,135 to 6,420    9.54 mW   31.8%   23.86 mW   33.41 mW   signoff-all-7
 ============= ============= ================= ========= ======= ========== ========== ================
 
 Partial load is one descriptor every 64 cycles, a quarter of full load, and
@@ -656,19 +677,18 @@ is 71.5 mW at TT on the run ``workload`` (seed 1), with its activity in
 
 At that power sign-off judged the block's static drop alone against the whole
 3%, as in `IR drop`_, with each net fed over its 82 M9 shapes. The drop was
-0.64% (4.49 mV) on VDD and 1.20% (8.37 mV) on VSS (estimates), which leaves
-2.36% and 1.80% for the top. The worst VDD point is at
-``bank_clock_head_6`` (107.95, 4.59 um), at the south end of the pin channel
-between the last two history-map banks, and the worst VSS point at
-``bank_clock_delay_24`` (62.45, 139.86 um), at the north end of the pin
-channel between the first two current-map banks.
+0.71% (4.96 mV) on VDD and 1.34% (9.41 mV) on VSS (estimates), which leaves
+2.29% and 1.66% for the top. The worst VDD point is at
+``bank_clock_delay_36`` (70.44, 45.63 um) and the worst VSS point beside it
+at ``bank_clock_delay_37`` (70.44, 45.90 um), both at the north end of the pin
+channel between the first two history-map banks.
 
 Views and make targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The scripts of release 1.x write the views, each Liberty model with its own
 corner only. The views that this section describes are those that run
-lanes8-run-6 wrote.
+signoff-all-7 wrote.
 
 ======================= ================================================= =====================
 View                    File                                              Make target
@@ -693,63 +713,69 @@ The register map and handshakes are unchanged. The 1.x figures are those above
 and of the Eauze-DAS specification, section Pipeline and schedule.
 
 ================================ ====================== ======================
-Item                             Release 1.x            Release 2.0.1
+Item                             Release 1.x            Release 2.0.2
 ================================ ====================== ======================
 Rate                             one head per 32 cycles one head per 16 cycles
 First beat after accept          20 cycles              16 cycles
 Die area                         25,283.6 um2           32,728.7 um2
 Supply pin shapes, each net      72                     82
-Copy at full load, TT (estimate) 41.29 mW               53.94 mW
-Sign-off power, TT (estimate)    64.6 mW                71.5 mW
-IR drop left, VDD / VSS          2.43% / 2.15%          2.36% / 1.80%
-``clk_core`` mean insertion, SS  333.8 ps               374.4 ps
-Hold at FF                       +5.7 ps                +3.86 ps
+Copy at full load, TT (estimate) 41.58 mW               53.90 mW
+Sign-off power, TT (estimate)    64.8 mW                71.5 mW
+IR drop left, VDD / VSS          2.36% / 2.18%          2.29% / 1.66%
+``clk_core`` mean insertion, SS  376.7 ps               358.6 ps
+Setup at SS                      +11.5 ps               -9.04 ps
+Hold at FF                       +6.1 ps                +5.26 ps
 ================================ ====================== ======================
 
 The top must place its copies again for the new outline and pins, build its
 grid over the new straps, balance its clock to the new arrivals, and time again
-on the 2.0.1 views and, flat, on the 2.0.1 netlist and SPEF. Full rate needs a descriptor every 16 cycles
-and a result beat taken every four, and slower traffic only lowers the rate.
-In the top's RTL list the block is the release 1.1.1 copy of the sources
-(``make eco1-source``) with ``EAUZE_DAS_LANES`` defined as 8, or its ``LANES``
-parameter set to 8. The SRAM keeps its macro entry and the project's model.
+on the 2.0.2 views and, flat, on the 2.0.2 netlist and SPEF. Full rate needs a
+descriptor every 16 cycles and a result beat taken every four, and slower
+traffic only lowers the rate. In the top's RTL list the block is the release
+1.1.2 copy of the sources (``make eco1-source``) with ``EAUZE_DAS_LANES``
+defined as 8, or its ``LANES`` parameter set to 8. The SRAM keeps its macro entry and the project's model.
 
 Open items
 ----------
 
-Run signoff-all-5 is recorded in the project's run record Settings crossing
-after both resets. These stand in the list of open items (``signoff/pending``)
-or as known weaknesses of the final layout.
+Release 1.0.2 and the mend behind it are described in the project's run record
+Settings crossing after a second core reset. In run signoff-all-7 its sign-off
+ended with ``SIGNOFF PASS eauze_das: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record``, and that of release 1.1.2 with ``SIGNOFF
+PASS eauze_das_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
+record``. Release 2.0.2 is not signed off (`Release 2.0.2 (eight lanes)`_).
+The items below stand in the list of open items (``signoff/pending``) or as
+known weaknesses of the final layout.
 
 ====================================== ===================================== ==================
 Item                                   Figure                                Run
 ====================================== ===================================== ==================
-Partial-load power                     56.8% of full load, against 45%       signoff-all-5
+Partial-load power                     57.4% of full load, against 45%       signoff-all-7
                                        (standard cells, typical corner)
-Idle power, margin                     13.6% of full load, against 15%       signoff-all-5
-Setup margin at SS                     +6.2 ps, on an input port path        signoff-all-5
-                                       (``desc_data[256]``)
-Hold margin at FF                      +5.7 ps, ``desc_valid`` to            signoff-all-5
-                                       ``u_intake.desc_ready_reg/D``
-DRC coverage                           52 of the 260 windows that the deck   signoff-all-5
+Idle power                             15.01% of full load, against 15%      signoff-all-7
+Setup margin at SS                     +11.5 ps, on an input port path       signoff-all-7
+                                       (``desc_data[259]``)
+Hold margin at FF                      +6.1 ps, ``desc_data[37]`` to         signoff-all-7
+                                       ``u_intake.in_data[37]/D``
+DRC coverage                           52 of the 260 windows that the deck   signoff-all-7
                                        draws
-Spare groups between bank rows, 1.1.1  0 of 79, the nearest up to 53 um away signoff-all-5
+Spare groups between bank rows, 1.1.2  0 of 81, the nearest up to 49 um away signoff-all-7
 Flat timing of the top                 not run
 Top power grid against the abstract    not built
-Setup margin at SS (release 2.0.1)     +4.82 ps, on an input port path       lanes8-run-6
-                                       (``desc_data[349]``)
-Hold margin at FF (release 2.0.1)      +3.86 ps, ``desc_valid`` to           lanes8-run-6
-                                       ``u_intake.desc_ready_reg/D``, under
+Setup at SS (release 2.0.2)            -9.04 ps, on an input port path       signoff-all-7
+                                       (``desc_valid``)
+Hold margin at FF (release 2.0.2)      +5.26 ps, ``desc_valid`` to           signoff-all-7
+                                       ``u_intake.first_pass/D``, within
                                        the 4 to 6 ps that flat timing can
                                        take
-DRC coverage (release 2.0.1)           69 of the 345 windows that the deck   lanes8-run-6
+DRC coverage (release 2.0.2)           69 of the 345 windows that the deck   signoff-all-7
                                        draws
-Flat timing of a top (release 2.0.1)   not run
+Flat timing of a top (release 2.0.2)   not run
 ====================================== ===================================== ==================
 
 The partial-load target cannot be met at four lanes, because one descriptor
 every 64 cycles is half the full rate, as derived in the Eauze-DAS
 specification, section Power at idle and partial load. Flat timing of a top
-can read hold inside a block a few picoseconds worse than the block alone; the
-block keeps 5.7 ps at FF, 10.0 ps at SS and 12.6 ps at TT, and a top's flat run
+can read hold inside a block a few picoseconds worse than the block alone. The
+block keeps 6.1 ps at FF, 15.1 ps at SS and 11.0 ps at TT, and a top's flat run
 should confirm them.

@@ -244,8 +244,8 @@ checks passed but power: idle came to 2.655 of 17.684 mW, 15.01% of full load
 against at most 15%, and one descriptor per 64 cycles to 57.4% against 45%
 (``make power-targets TARGETS_STAGE=final``, TT). The clock group of idle
 power rose from 1.627 to 1.893 mW, because the later tree needs longer matched
-delay chains on the bank clock branches (148 cells named ``bank_clock*`` in the
-final DEF, 90 at 1.0.1). The partial
+delay chains on the bank clock branches (62 delay cells in the final DEF, 37 at
+1.0.1). The partial
 miss is listed as before, and the idle miss was not, so ``make signoff`` failed
 on it.
 
