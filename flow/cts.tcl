@@ -507,6 +507,8 @@ puts "clock tree: $realigned port registers moved to another net or up the tree,
 detailed_placement
 set chain_removed [centre_ungated_port_registers $report_dir/ungated_port_registers.rpt]
 puts "clock tree: $chain_removed delay buffers taken out above the ungated tree"
+set unloaded [remove_unloaded_clock_buffers $report_dir/unloaded_clock_buffers.rpt]
+puts "clock tree: $unloaded clock buffers without loads taken out"
 
 # bank clocks on the register tree
 # Banks whose stand-ins ended on one leaf get one buffer of the leaf's own size between their

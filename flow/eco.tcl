@@ -125,6 +125,7 @@ proc repair_by_flavour {margin setup_guard hold_guard report_name} {
 }
 
 extract eco_before
+read_constraints
 report_slack_summary $report_dir/timing_before.rpt
 report_clock_balance $report_dir/clock_balance_before.rpt
 set setup_ss [sta::worst_slack_scene [sta::find_scene ss] max]

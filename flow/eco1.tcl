@@ -2,6 +2,8 @@
 # cells, placed without moving a 1.0 cell
 
 source [file join [file dirname [info script]] routed_stage.tcl]
+# This session times nothing, so the constraints go in at once.
+read_constraints
 
 set dbu [$block getDbUnitsPerMicron]
 set summary [open $report_dir/eco1_summary.rpt w]

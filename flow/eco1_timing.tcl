@@ -253,6 +253,7 @@ write_db $out_dir/${design}_routed.odb
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 extract eco1_routed
+read_constraints
 report_slack_summary $report_dir/timing_routed.rpt
 set swaps [repair_by_flavour 4 50 15 $report_dir/flavour_changes.rpt]
 set swap_file [open $out_dir/flavour_changes.tcl w]

@@ -3,6 +3,8 @@
 # patches, so the changes are made here on that database rather than in the ECO's own session.
 
 source [file join [file dirname [info script]] routed_stage.tcl]
+# This session times nothing, so the constraints go in at once.
+read_constraints
 
 set changes 0
 set swap_file [open $::env(FLAVOUR_CHANGES)]

@@ -31,6 +31,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out_dir/$design.spef
 read_spef -corner ss $out_dir/$design.spef
 read_spef -corner ff $out_dir/$design.spef
+read_constraints
 report_slack_summary $report_dir/timing_summary.rpt
 report_clock_summary $report_dir/clock_tree.rpt
 report_checks -scenes ss -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \

@@ -18,6 +18,10 @@ set start [clock seconds]
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 puts "global route: [expr {[clock seconds] - $start}] s"
 
+# The constraints go in on these wires (flow/routed_stage.tcl), and the estimate is made again with
+# the clocks they define.
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 report_slack_summary $report_dir/timing_global_route.rpt
 report_clock_summary $report_dir/clock_tree_global_route_before.rpt
