@@ -370,10 +370,9 @@ signoff:
 # release 1.0 and ECO1: every stage from the netlist to GDS and the hand-off views, the scan shift,
 # reset, crossing and operand-hold simulations, the own target scripts on the final database, the
 # sign-off command for 1.0, then the same for ECO1. At four lanes the partial-load target is out of
-# reach, and idle misses its target by 0.01 point on the layouts of signoff-all-7, so make
-# power-targets fails there with its listed misses, partial_power and idle_power.
-LISTED_POWER_MISS = $(PYTHON) scripts/listed_miss.py --key partial_power --key idle_power \
-  --fails "FAIL power targets: idle, sparse"
+# reach, so make power-targets fails there with its listed miss, partial_power.
+LISTED_POWER_MISS = $(PYTHON) scripts/listed_miss.py --key partial_power \
+  --fails "FAIL power targets: sparse"
 .PHONY: signoff-release1
 signoff-release1:
 	@status=0; \

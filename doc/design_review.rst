@@ -260,8 +260,8 @@ been added. Edges count from the accept of head N at edge 0.
      - The derivative's power targets passed outright in its first full pass
        (idle 8.5%, one descriptor per 64 cycles 31.5%, run lanes8-signoff-1).
        ``scripts/listed_miss.py`` passes a 1.x power miss only where its keys
-       are listed (``partial_power``, and ``idle_power`` since run
-       signoff-all-7) and the log ends exactly as listed, and was
+       are listed (``partial_power``; the locked pending list takes no other
+       row) and the log ends exactly as listed, and was
        seen to fail on an unlisted key and on another failure line. ``make
        signoff`` with every stage up to date (run signoff-all-1) printed the
        1.x miss as open at both 1.x levels. From a clean checkout: not run

@@ -243,17 +243,18 @@ frozen, antenna, rebuilt, levels, record``, with its 13 faults caught. The own
 checks passed but power: idle came to 2.655 of 17.684 mW, 15.01% of full load
 against at most 15%, and one descriptor per 64 cycles to 57.4% against 45%
 (``make power-targets TARGETS_STAGE=final``, TT). The clock group of idle
-power rose from 1.627 to 1.893 mW, because the later tree needs longer matched
-delay chains on the bank clock branches (62 delay cells in the final DEF, 37 at
-1.0.1). The partial
-miss is listed as before, and the idle miss was not, so ``make signoff`` failed
-on it.
+power rose from 1.627 to 1.893 mW. The bank clock branches' matched delay
+chains grew from 37 cells at 1.0.1 to 62 in the final DEF, and those 62 drew
+0.159 mW at idle (run refprobe-1, below); the rest of the rise was not traced.
+The partial miss is listed as before, and the idle miss was not, so ``make
+signoff`` failed on it.
 
 Release 1.1.2, ECO1 on the 1.0.2 database, gave ``SIGNOFF PASS eauze_das_eco1:
 30 passed; not applicable: antenna, rebuilt, levels, record`` with the same
 timing (+11.54 ps of setup at SS, +6.08 ps of hold at FF) and the same two
-power misses (15.01% and 57.4%). Both misses are now listed
-(``idle_power``, ``partial_power``).
+power misses (15.01% and 57.4%). Only ``partial_power`` is listed: the
+locked pending list takes no new row, and CI's lock check failed on an
+``idle_power`` row.
 
 Release 2.0.2 built the same databases as signoff-all-6 up to the route stage
 (equal checksums of the clock tree and routed databases), and its ECO and hold
@@ -275,3 +276,39 @@ in this run. The verdict was ``SIGNOFF FAIL eauze_das_lanes8 (not signed off): 2
 failed: slack; not applicable: frozen, antenna, rebuilt, levels, record``,
 with its 18 faults caught and hold at +5.26 ps at FF. The own checks at eight lanes all passed (idle
 9.0%, one descriptor per 64 cycles 31.8%).
+
+Port reference and unloaded clock buffers (refprobe-1)
+------------------------------------------------------
+
+Short OpenROAD sessions on signoff-all-7's databases, with the Liberty and SDC
+of the flow, ss and ff corners loaded as in the flow's stages.
+
+The 2.0.2 miss. The SDC's port delays count from one register's clock pin,
+which ``at_mean_arrival`` picks as the one nearest the clock's mean arrival
+when the SDC is read. The flow's stages after the clock tree read the SDC
+before any parasitics. Read that way on the eight-lane final database and
+parasitics, the session picked ``u_warp.g_table[1].hist_entry[10]`` and read
++7.58 ps on ``desc_valid`` to ``u_intake.desc_ready_reg/D``, as the ECO stage
+did; with the SPEF read first it picked
+``u_router_cur.lane_weight_x_even[21]`` and read -8.80 ps, against sign-off's
+-9.04 ps with ``u_router_hist.pixel[30]`` at SS alone. The derate is applied
+alike in both; the 16.6 ps are the other register's arrival, not a missing
+derate as the section above supposed. ``41592ae`` reads the constraints in
+each such stage once, after its first parasitics; its final stage on the
+eight-lane ECO database reported -8.8 ps of setup at SS and +5.2 ps of hold at
+FF. Global routing of 1.0.2's clock tree database without the SDC loaded gave
+the same result as with it (no overflow, 349,512 um).
+
+Idle power at 1.0.2. ``report_power -instances`` over the buffers, inverters
+and gates of the final database, with the idle activity of the power check
+(TT), gave 1.911 mW in all: other tree buffers 0.599 mW (706), root delay
+buffers that the tree builder made of its root cell BUFx16f 0.513 mW (52),
+leaf buffers 0.337 mW (101), bank delay chains 0.159 mW (62), bank clock
+buffers 0.141 mW (6), branch heads 0.043 mW (6), clock gates 0.028 mW (77).
+Seventeen clock buffers drove nothing: nine BUFx24, six BUFx8 leaves and three
+BUFx16f delay buffers, left by the balancing passes of the clock tree stage
+and kept to the final database (eighteen at eight lanes). They drew
+0.146 mW at idle. ``41592ae`` takes them out in the clock tree stage; on the
+1.0.2 clock tree database the pass took out 20, the three more being delay
+buffers that drove only removed ones. No layout with that pass has been
+timed or measured yet.

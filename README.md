@@ -59,19 +59,18 @@ records the fix, the clock tree work and this run.
 ## Closed and open
 
 Releases 1.0.2, 1.1.2 and 2.0.2 are the design of `d8d3612`, and run
-signoff-all-7 built and judged all three from one clean checkout. Later
-commits change records, documents, `signoff/pending` and the way `make
-signoff` reads a listed power miss, and no stage input. None of the three is
-signed off yet.
+signoff-all-7 built and judged all three from one clean checkout. None of the
+three is signed off. `41592ae` changes the flow at every level (see Open), and
+no layout of that flow has been judged yet.
 
 Releases 1.0.2 and 1.1.2 pass every check of the sign-off command
 (`SIGNOFF PASS eauze_das: 29 passed`, `SIGNOFF PASS eauze_das_eco1: 30
 passed`) but miss two power targets of their own checks. One descriptor per
 64 cycles draws 57.4% of full-load standard-cell power against 45%, which
 four lanes cannot meet (it is half their full rate), and idle draws 15.01%
-against at most 15%. Both stay listed in `signoff/pending` (`partial_power`,
-`idle_power`). Signoff-all-7's `make signoff` failed on the idle miss, which
-was not listed then.
+against at most 15%. `partial_power` stays listed in `signoff/pending`. The
+locked pending list takes no new rows, so the idle miss is not listed, and
+`make signoff` fails on it at this layout.
 
 Release 2.0.2 fails the sign-off command's setup check by 9.0 ps at SS, on one
 endpoint, from `desc_valid` to `u_intake.desc_ready_reg/D` through a hold
@@ -98,11 +97,19 @@ balancing move lands on a clock gate's output, and 1.0.2's tree came out with
 ([Settings crossing after a second core reset](runs/second_core_reset.rst)).
 
 Open:
-- Release 2.0.2's setup miss on `desc_valid` (9.0 ps at SS), and the 16.6 ps
-  by which the flow's ECO stage reads that path better than sign-off. Its fix
-  is a change to the eight-lane stages, then one more `make signoff` from a
-  clean checkout over all three levels.
-- `idle_power` and `partial_power` at both 1.x releases (signoff-all-7).
+- Release 2.0.2's setup miss on `desc_valid` (9.0 ps at SS). Every stage
+  after the clock tree read its constraints before any parasitics, so the
+  register that the port delays count from was chosen on unwired timing, one
+  16.6 ps earlier at SS than sign-off's choice on extracted wires, and the ECO
+  stage read +7.6 ps where sign-off read -9.0 ps. Since `41592ae` each of
+  those stages reads them after its first parasitics; the final stage then
+  reads -8.80 ps on signoff-all-7's eight-lane database (run refprobe-1).
+- The idle target at both 1.x releases (15.01%, not listed) and
+  `partial_power` (57.4%, listed). Since `41592ae` the clock tree stage takes
+  out the clock buffers that its balancing left without loads; on 1.0.2's
+  layout 17 such buffers drew 0.146 mW at idle (run refprobe-1).
+- One `make signoff` from a clean checkout of the flow of `41592ae` over all
+  three levels has not finished.
 - The 1.x tree's mean insertion delay rose to 376.7 ps at SS on the routed
   layout (333.8 ps at 1.0.1), and with it the idle clock power.
 - CI takes longer than its 20-minute aim: 1,703 s at `bcc9f7f` (ci-11) and
