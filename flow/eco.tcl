@@ -303,6 +303,18 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 widen_bank_hold_uncertainty 10
 repair_timing -hold -hold_margin 10
+# The hold repair uses one delay cell, the one of most delay per area (HB4xp67, about 70 ps at SS),
+# and passes over an endpoint whose setup room is smaller than that cell's delay. On run
+# signoff-all-8 at eight lanes it left desc_valid to u_intake.desc_ready_reg/D at -10.4 ps of hold
+# at FF, with 36.8 ps of setup at SS. Where hold is still under the margin, a second pass runs with
+# the larger delay cells barred, so that it takes HB1xp67 (about 15 ps at FF, 28 ps at SS), and
+# with the hold stage's margin of 3 ps, which one such cell covers.
+if {[sta::worst_slack_cmd min] < 10e-12} {
+  set large_delay_cells [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  set_dont_use $large_delay_cells
+  repair_timing -hold -hold_margin 3
+  unset_dont_use $large_delay_cells
+}
 restore_bank_hold_uncertainty
 
 set changed {}
