@@ -27,7 +27,8 @@ foreach name [split [string trim [read $net_file]] "\n"] {
 }
 close $net_file
 
-# Spare groups taken out and keep-outs from earlier rounds (flow/eco1_timing.tcl's check)
+# Spare groups taken out, held nets to route again and keep-outs from earlier rounds
+# (flow/eco1_timing.tcl's check)
 set dropped {}
 if {[file exists $::env(ECO1_ADJUSTMENTS)]} {
   set adjust_file [open $::env(ECO1_ADJUSTMENTS)]
@@ -35,6 +36,19 @@ if {[file exists $::env(ECO1_ADJUSTMENTS)]} {
     switch [lindex $line 0] {
       drop {
         lappend dropped [lindex $line 1]
+      }
+      release {
+        # a held 1.0 net that met a patch net, routed again with the patch nets
+        set net [$block findNet [lindex $line 1]]
+        if {$net eq "NULL"} {
+          error "eco1: net [lindex $line 1] to route again is not in the patched DEF"
+        }
+        if {![dict exists $changed [$net getName]]} {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+          dict set changed [$net getName] 1
+        }
       }
       keepout {
         lassign $line kind layer x0 y0 x1 y1

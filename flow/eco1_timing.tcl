@@ -28,10 +28,13 @@ set dbu [$block getDbUnitsPerMicron]
 # spare groups taken out in earlier rounds
 set adjustments $::env(ECO1_ADJUSTMENTS)
 set dropped {}
+set released {}
 set adjust_file [open $adjustments]
 foreach line [split [string trim [read $adjust_file]] "\n"] {
   if {[lindex $line 0] eq "drop"} {
     lappend dropped [lindex $line 1]
+  } elseif {[lindex $line 0] eq "release" && [lindex $line 1] ni $released} {
+    lappend released [lindex $line 1]
   }
 }
 close $adjust_file
@@ -67,7 +70,17 @@ foreach entry [split [string map [list "\n    - " "\x01"] [string range $def_tex
 
 set net_file [open $::env(CHANGED_NETS)]
 set replayed 0
-foreach name [split [string trim [read $net_file]] "\n"] {
+# Held 1.0 nets that the routing session routed again lose their old wires here first.
+foreach name $released {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco1: net $name to route again is not in the patched database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach name [concat [split [string trim [read $net_file]] "\n"] $released] {
   set net [$block findNet $name]
   if {$net eq "NULL" && [regexp {^(spare_\d+)_low$} $name -> group] && $group in $dropped} {
     continue
@@ -133,9 +146,12 @@ say "eco1: wires of $replayed nets taken from the routing session"
 # check of the new wires and cells against the kept ones
 # The router does not report corner spacing to held shapes, nor a held wire over a new cell's M2,
 # because held shapes are fixed. On the patched database every wire is an ordinary route again,
-# so the router's checker sees them. A marker on a spare group takes the group out; one on a
-# patch net puts a keep-out around it for the next routing round. Markers on 1.0 objects alone
-# were there before and are not the ECO's.
+# so the router's checker sees them. A marker on a spare group takes the group out. A marker
+# between a patch net and a held 1.0 net lets that 1.0 net be routed again with the patch nets in
+# the next round: on run signoff-all-8 a patch net and a held net met at a pin of the patch net
+# (69.07, 57.31 um on M2), and keep-outs there moved the marker round that pin for four rounds. A
+# marker on a patch net alone puts a keep-out around it for the next round. Markers on 1.0
+# objects alone were there before and are not the ECO's.
 drt::check_drc -output_file $report_dir/eco1_check.rpt
 set patch_names [dict create]
 foreach name [split [string trim [read [set net_file [open $::env(CHANGED_NETS)]]]] "\n"] {
@@ -144,7 +160,11 @@ foreach name [split [string trim [read [set net_file [open $::env(CHANGED_NETS)]
   }
 }
 close $net_file
+foreach name $released {
+  dict set patch_names $name 1
+}
 set new_drops [dict create]
+set releases [dict create]
 set keepouts {}
 set markers 0
 set check_file [open $report_dir/eco1_check.rpt]
@@ -155,6 +175,7 @@ foreach line [split [read $check_file] "\n"] {
     set type $line
     set eco_spare ""
     set eco_patch 0
+    set held_nets {}
   } elseif {[string match "srcs:*" $line]} {
     foreach source [lrange $line 1 end] {
       set name [string map [list "\\" ""] [string range $source [expr {[string first : $source] + 1}] end]]
@@ -162,12 +183,27 @@ foreach line [split [read $check_file] "\n"] {
         set eco_spare $group
       } elseif {[dict exists $patch_names $name] || [string match eco1_* $name]} {
         set eco_patch 1
+      } elseif {[string match net:* $source]} {
+        # the database's own name, whose brackets may be escaped
+        set held_net [$block findNet [string range $source 4 end]]
+        if {$held_net eq "NULL"} {
+          set held_net [$block findNet $name]
+        }
+        if {$held_net ne "NULL" && ![$held_net isSpecial]} {
+          lappend held_nets [$held_net getName]
+        }
       }
     }
   } elseif {[regexp {^bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
     if {$eco_spare ne ""} {
       dict set new_drops $eco_spare 1
       incr markers
+    } elseif {$eco_patch && [llength $held_nets] > 0} {
+      foreach name $held_nets {
+        dict set releases $name 1
+      }
+      incr markers
+      say "eco1: $type between a patch net and [join $held_nets {, }] at $x0 $y0 on $layer"
     } elseif {$eco_patch} {
       set margin 0.05
       lappend keepouts [list keepout $layer \
@@ -179,11 +215,15 @@ foreach line [split [read $check_file] "\n"] {
   }
 }
 close $check_file
-say "eco1: $markers markers on ECO1 objects; spare groups to take out: [lsort [dict keys $new_drops]], keep-outs: [llength $keepouts]"
+say "eco1: $markers markers on ECO1 objects; spare groups to take out: [lsort [dict keys $new_drops]],\
+  held nets to route again: [lsort [dict keys $releases]], keep-outs: [llength $keepouts]"
 if {$markers > 0} {
   set adjust_file [open $adjustments a]
   foreach group [dict keys $new_drops] {
     puts $adjust_file [list drop $group]
+  }
+  foreach name [dict keys $releases] {
+    puts $adjust_file [list release $name]
   }
   foreach keepout $keepouts {
     puts $adjust_file $keepout
