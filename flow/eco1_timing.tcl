@@ -189,7 +189,8 @@ foreach line [split [read $check_file] "\n"] {
         if {$held_net eq "NULL"} {
           set held_net [$block findNet $name]
         }
-        if {$held_net ne "NULL" && ![$held_net isSpecial]} {
+        # Signal nets only: a clock net routed again would move the tree's delays.
+        if {$held_net ne "NULL" && ![$held_net isSpecial] && [$held_net getSigType] eq "SIGNAL"} {
           lappend held_nets [$held_net getName]
         }
       }
