@@ -745,7 +745,13 @@ antenna, rebuilt, levels, record``, and that of release 1.1.2 with ``SIGNOFF
 PASS eauze_das_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
 record``. Release 2.0.2 is not signed off (`Release 2.0.2 (eight lanes)`_).
 The items below stand in the list of open items (``signoff/pending``) or as
-known weaknesses of the final layout.
+known weaknesses of the final layout. A later run, signoff-all-8 at commit
+4269098, laid the three levels out again with a changed flow: its 1.0.2
+passed the sign-off command and the idle target (14.2%), its 1.1.2 was not
+built and its 2.0.2 missed hold at FF by 8.2 ps, so no release of that run
+replaces the views and figures of these notes (the project's README, Closed
+and open). On signoff-all-7's layout the idle figure below is not a listed
+row: the locked list of open items takes no new row.
 
 ====================================== ===================================== ==================
 Item                                   Figure                                Run

@@ -81,6 +81,12 @@ cts-trial-2      d8d3612  clock tree rounds \-       \-        \-       \-      
 signoff-all-7    d8d3612  clean, 1.0.2      +11.54   0.0       +6.08    \-       0     50,362 cells        `second_core_reset.rst`_
 signoff-all-7    d8d3612  ECO1 on 1.0.2     +11.54   0.0       +6.08    \-       0     50,308 cells        `second_core_reset.rst`_
 signoff-all-7    d8d3612  2.0.2             -9.04    -9.04     +5.26    \-       0     82,729 cells        `second_core_reset.rst`_
+refprobe-1       41592ae  signoff-all-7 dbs -8.80    -8.80     +5.2     \-       \-    2.0.2 final stage   `second_core_reset.rst`_
+signoff-all-8    4269098  clean, 1.0.2      +2.20    0.0       +6.22    \-       0     50,362 cells        `second_core_reset.rst`_
+signoff-all-8    4269098  ECO1 on 1.0.2     \-       \-        \-       \-       \-    not built           `second_core_reset.rst`_
+signoff-all-8    4269098  2.0.2             +8.44    0.0       -8.21    \-       0     82,729 cells        `second_core_reset.rst`_
+l8-trial-1       ac6df14  2.0.2 from ECO    +0.7     0.0       +6.0     \-       \-    signoff-all-8 dbs   `second_core_reset.rst`_
+e1-trial-1       3aece48  ECO1 rounds       \-       \-        \-       \-       \-    stopped, round 3    `second_core_reset.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -186,6 +192,16 @@ clocks, on both placed databases of signoff-all-6; none times the result.
 Signoff-all-7 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a
 clean checkout of d8d3612 with an empty ``build/``; its rows are sign-off's
 figures at each level.
+Refprobe-1 is short OpenROAD sessions on signoff-all-7's databases: the order
+of constraints and parasitics, and power by instance at idle; its row is the
+final stage of 41592ae on the eight-lane ECO database. Signoff-all-8 is ``make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout of 4269098
+with an empty ``build/``; its rows are sign-off's figures. L8-trial-1 is
+``make lanes8-final`` and ``lanes8-signoff`` at ac6df14 on copies of
+signoff-all-8's eight-lane databases, from the ECO stage on, and e1-trial-1
+``make eco1-final`` and ``eco1-signoff`` at 3aece48 on copies of its 1.0.2
+databases, from the ECO1 routing rounds on; its run at ff2027d raced an
+earlier make in the same folder and is not used.
 
 The project's own checks of utilization, Vt mix, gating share, port register
 skew, clock slew and idle and partial power on the placed and clock-tree

@@ -312,3 +312,90 @@ and kept to the final database (eighteen at eight lanes). They drew
 1.0.2 clock tree database the pass took out 20, the three more being delay
 buffers that drove only removed ones. No layout with that pass has been
 timed or measured yet.
+
+Signoff-all-8
+-------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout of
+``4269098`` (the flow of ``41592ae``), empty ``build/``, the locked folder
+beside it, an empty HOME: 4 h 8 min, largest process 23.1 GB, exit status 2.
+The detailed-route lock was released by hand at 18:04 so that 1.0.2's ECO
+routed beside the eight-lane route; no result depends on the lock.
+
+The clock tree stage took out 18 clock buffers without loads at four lanes and
+17 at eight, and its figures were otherwise those of signoff-all-7 (1.0.2:
+mean insertion 430.4 ps at SS, skew 48.2 ps). Reading the constraints after
+the parasitics changed what the later stages see on port paths: 1.0.2's
+routing stage read -7.3 ps of setup at SS on ``desc_data[242]`` (+3.4 ps in
+signoff-all-7), and its ECO stage mended it by three flavour changes and ended
+at +5.9 ps of setup at SS and +6.2 ps of hold at FF.
+
+=================================== ===================== =====================
+Release 1.0.2                       signoff-all-8         signoff-all-7
+=================================== ===================== =====================
+Setup, SS / TT / FF                 +2.2 / +96.8 /        +11.5 / +100.1 /
+                                    +138.9 ps             +144.4 ps
+Hold, SS / TT / FF                  +15.1 / +13.4 /       +15.1 / +11.0 /
+                                    +6.2 ps               +6.1 ps
+Port register skew, SS              24.8 ps               23.7 ps
+Idle standard-cell power (TT)       2.488 of 17.518 mW,   2.655 of 17.684 mW,
+                                    14.2%                 15.01%
+One descriptor per 64 cycles        9.983 mW, 57.0%       10.149 mW, 57.4%
+Standard cells, final               54,890                54,863
+=================================== ===================== =====================
+
+Sign-off of 1.0.2: ``SIGNOFF PASS eauze_das: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, record``, with its 13 faults caught. Its own
+checks all passed but the listed partial-load target. The sign-off command
+read setup 3.7 ps worse than the final stage (+2.2 against +5.9 ps at SS).
+
+Release 1.1.2 was not built. ECO1's routing rounds (``flow/eco1_rounds.sh``)
+ended with ``eco1: markers on ECO1 objects are left after 4 rounds``. The check
+of each round found markers between the patch net ``_45613_`` and the held
+1.0 nets ``_45609_`` and ``net3070`` at 69.07, 57.31 um on M2, at a pin of
+``_45613_``: Metal Spacing and end-of-line markers, then a Short, then Corner
+Spacing, then the first set again, while the keep-outs written after each
+round only moved them round that pin. The next target of ``make signoff``
+started the rounds again, and the kernel stopped that session for memory
+(22.6 GB) while the trial l8-trial-1 routed beside it. ``SIGNOFF FAIL
+eauze_das_eco1``: lock, design, bench, coverage, mutants, size and faults
+passed; the rest had no database.
+
+Release 2.0.2: ``SIGNOFF FAIL eauze_das_lanes8 (not signed off): 28 passed;
+failed: slack``, on hold at FF in both modes, -8.205 ps from ``desc_valid`` to
+``u_intake.desc_ready_reg/D``. Setup came to +8.4 ps at SS. The ECO stage,
+with the same port reference as sign-off, read -10.4 ps of hold there and
+36.8 ps of setup room at SS. ``repair_timing -hold`` uses the one delay cell
+of most delay per area, HB4xp67 (64 ps at SS), and passed over the endpoint
+(RSZ-0064); two flavour changes took it to -6.8 ps; the hold stage, with FF
+alone, read -8.20 ps, equal to sign-off, and found no change that left 25 ps
+of setup room. The own checks at eight lanes passed (idle 8.7%, one
+descriptor per 64 cycles 31.6%).
+
+Changes since, each tried on copies of signoff-all-8's databases:
+
+- ``ac6df14``: where the ECO stage's hold pass leaves hold under its 10 ps
+  margin, a second pass runs with HB2xp67 to HB4xp67 barred, at 3 ps. Trial
+  l8-trial-1 (the eight-lane ECO stage onward, 7 threads as in ``make
+  signoff``): the second pass found 2 endpoints under 3 ps and inserted 2
+  cells, taking ``u_intake.desc_ready_reg/D`` from -10.4 to +8.0 ps in the
+  ECO session; after the reroute and 4 flavour changes the stage read +3.4 ps
+  of setup at SS and +6.0 ps of hold at FF, the hold stage +6.00 ps at FF, and
+  the final stage +2.8 ps of setup. The sign-off command's slack check passed
+  (42 of 42): +0.7 ps of setup at SS, ``desc_valid`` to
+  ``u_intake.context_load[1]/D``, and +6.0 ps of hold at FF. The rest of its
+  checks had not ended when this record was written.
+- ``3aece48``: a marker between a patch net and a held 1.0 net makes the next
+  ECO1 round route that net again with the patch nets, in place of a
+  keep-out. Trial e1-trial-1 (ECO1 on the 1.0.2 database) decided nothing. At 3aece48
+  the first round's two Corner Spacing markers released ``_45607_`` and
+  ``net3070``; the second round routed 89 nets and its check found five new
+  markers between patch nets and other held nets (``_00058_``, ``_02914_``,
+  ``_39928_``, ``_42997_`` and the clock net
+  ``clknet_0_u_addrgen_hist.tag_clk``); the third released that clock net,
+  whose wiring the timing session could not replay (``'M1' in its wiring not
+  read``). ``ff2027d`` releases signal nets only. Its trial ran in the same
+  folder while a make of the earlier attempt was still running there, which
+  reused the shared adjustment file, and its figures are not used. The trial's
+  checkout also carried ``ac6df14``, so a later target of it began to rebuild
+  the 1.0.2 ECO stage. Both were stopped.

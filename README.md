@@ -27,56 +27,80 @@ laid out anew. The earlier releases 1.0.1, 1.1.1 and 2.0.1 (the design of
 
 | Target | Goal | 1.0.2 | 1.1.2 | 2.0.2 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 | PASS, 30 | FAIL, setup |
-| Bench, gate simulation | twelve runs pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 |
-| Equivalence to synthesis and RTL | proved | pass | pass | pass |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 | FAIL, not built | FAIL, hold |
+| Bench, gate simulation | twelve runs pass | 16 of 16; 24 of 24 | 16 of 16; not built | 16 of 16; 24 of 24 |
+| Equivalence to synthesis and RTL | proved | pass | not built | pass |
 | Faults caught | every one | 13 of 13 | 1 of 1 (its own) | 18 of 18 |
 | Mutants, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 100% / 100% |
 | Cycles per head; first beat | 32 (2.0: 16); 20 | 32; 20 | 32; 20 | 16; 16 |
-| Die area | 25,284 um2 (2.0: 32,729) | 25,283.6 um2 | 25,283.6 um2 | 32,728.7 um2 |
-| Setup, SS / TT / FF | no violation | +11.5 / +100.1 / +144.4 ps | +11.5 / +100.1 / +144.4 ps | -9.0 / +93.8 / +147.7 ps |
-| Hold, SS / TT / FF | no violation | +15.1 / +11.0 / +6.1 ps | +15.1 / +11.0 / +6.1 ps | +7.4 / +11.6 / +5.3 ps |
-| Port register skew, SS / TT / FF | 47.15 ps | 23.7 / 18.0 / 18.8 ps | 23.7 / 18.0 / 18.8 ps | 16.9 / 19.6 / 24.0 ps |
-| Clock-pin slew at TT | 60 ps | 24.8 ps | 24.8 ps | 27.6 ps |
-| DRC, LVS, opens, shorts | clean | clean | clean | clean |
-| Static IR drop, VDD / VSS | 3% | 0.64% / 0.82% (est.) | 0.64% / 0.82% (est.) | 0.71% / 1.34% (est.) |
-| Power at TT, workload | none | 64.8 mW (est.) | 64.8 mW (est.) | 71.5 mW, 48.0 of it SRAM (est.) |
-| Idle; one descriptor per 64 cycles | 15%; 45% of full | 15.01%, open; 57.4%, open | 15.01%, open; 57.4%, open | 9.0%; 31.8% |
-| Scan shift, reset, operand hold | pass | pass | pass | pass |
-| Utilization, floorplan / final | 53% | 53.01% / 57.69% | 58.02% final | 52.95% / 56.76% |
-| Gated flops; SLVT share | 90%; 25% | 94.99%; 0.93% | 93.54%; 0.92% | 95.95%; 0.22% |
-| Standard cells, synthesized / final | about 50,000 | 50,362 / 54,863 | 50,308 / 55,594 | 82,729 / 86,648 |
+| Die area | 25,284 um2 (2.0: 32,729) | 25,283.6 um2 | not built | 32,728.7 um2 |
+| Setup, SS / TT / FF | no violation | +2.2 / +96.8 / +138.9 ps | not built | +8.4 / +99.1 / +147.8 ps |
+| Hold, SS / TT / FF | no violation | +15.1 / +13.4 / +6.2 ps | not built | +11.2 / +8.3 / -8.2 ps |
+| Port register skew, SS / TT / FF | 47.15 ps | 24.8 / 19.4 / 21.4 ps | not built | 16.5 / 17.7 / 22.0 ps |
+| Clock-pin slew | 60 ps | 25.1 ps | not built | 27.5 ps |
+| DRC, LVS, opens, shorts | clean | clean | not built | clean |
+| Static IR drop, VDD / VSS | 3% | 0.59% / 0.82% (est.) | not built | 0.71% / 1.34% (est.) |
+| Power at TT, workload | none | 64.6 mW, 48.1 of it SRAM (est.) | not built | 71.3 mW, 48.0 of it SRAM (est.) |
+| Idle; one descriptor per 64 cycles | 15%; 45% of full | 14.2%; 57.0%, open | not built | 8.7%; 31.6% |
+| Scan shift, reset, operand hold | pass | pass | reset pass; others not built | pass |
+| Utilization, floorplan / final | 53% | 53.01% / 57.68% | not built | 52.95% / 56.72% |
+| Gated flops; SLVT share | 90%; 25% | 94.99%; 0.73% | not built | 95.95%; 0.19% |
+| Standard cells, synthesized / final | about 50,000 | 50,362 / 54,890 | 50,308 / not built | 82,729 / 86,591 |
 
-All figures come from run signoff-all-7: `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from a clean checkout of `d8d3612` with an empty
+All figures come from run signoff-all-8: `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of `4269098` with an empty
 `build/`, the locked folder beside it and an empty HOME. Sign-off's own
 figures are in `runs/signoff.csv`, the own checks' in its logs under
 `build/targets/`. Estimates rest on the SRAM's typical-only Liberty.
 [Settings crossing after a second core reset](runs/second_core_reset.rst)
-records the fix, the clock tree work and this run.
+records the fix, the clock tree and flow work and these runs.
 
 ## Closed and open
 
-Releases 1.0.2, 1.1.2 and 2.0.2 are the design of `d8d3612`, and run
-signoff-all-7 built and judged all three from one clean checkout. None of the
-three is signed off. `41592ae` changes the flow at every level (see Open), and
-no layout of that flow has been judged yet.
+Releases 1.0.2, 1.1.2 and 2.0.2 are the releases of the second-reset mend.
+Run signoff-all-8 built all three from one clean checkout of `4269098`, whose
+flow reads each stage's constraints after its parasitics and takes out clock
+buffers without loads (`41592ae`). None of the three is signed off.
 
-Releases 1.0.2 and 1.1.2 pass every check of the sign-off command
-(`SIGNOFF PASS eauze_das: 29 passed`, `SIGNOFF PASS eauze_das_eco1: 30
-passed`) but miss two power targets of their own checks. One descriptor per
-64 cycles draws 57.4% of full-load standard-cell power against 45%, which
-four lanes cannot meet (it is half their full rate), and idle draws 15.01%
-against at most 15%. `partial_power` stays listed in `signoff/pending`. The
-locked pending list takes no new rows, so the idle miss is not listed, and
-`make signoff` fails on it at this layout.
+Release 1.0.2 passes every check of the sign-off command (`SIGNOFF PASS
+eauze_das: 29 passed`) and every own check but one. Idle now draws 14.2% of
+full-load standard-cell power (15.01% on signoff-all-7's layout), and one
+descriptor per 64 cycles 57.0% against 45%, which four lanes cannot meet (it
+is half their full rate); that miss stays listed (`partial_power`).
 
-Release 2.0.2 fails the sign-off command's setup check by 9.0 ps at SS, on one
-endpoint, from `desc_valid` to `u_intake.desc_ready_reg/D` through a hold
-buffer (HB4xp67) that the ECO stage put there. The ECO stage read +7.6 ps on
-that path, and the hold stage, with FF alone, +5.26 ps of hold. Its own checks
-all passed (idle 9.0%, one descriptor per 64 cycles 31.8%).
+Release 1.1.2 was not built. ECO1's routing rounds on the new 1.0.2 layout left
+one marker after four rounds, where the patch net `_45613_` meets the held 1.0
+net `_45609_` at one of its pins (69.07, 57.31 um, M2); each round's keep-out
+only moved the marker round that pin. A second attempt, made by the next target
+of `make signoff`, was stopped by the kernel for memory while another layout
+run routed beside it. Only its function checks passed (`SIGNOFF FAIL
+eauze_das_eco1`: lock, design, bench, coverage, mutants, size and faults).
+
+Release 2.0.2 fails the sign-off command's hold check by 8.2 ps at FF, in both
+modes, from `desc_valid` to `u_intake.desc_ready_reg/D` (`SIGNOFF FAIL
+eauze_das_lanes8 (not signed off): 28 passed; failed: slack`). With the port
+reference now the same as sign-off's, the ECO stage saw 36.8 ps of setup room
+at SS on that path, less than the 64 ps of its one hold buffer (HB4xp67), and
+left the endpoint at -10.4 ps; its flavour changes and the hold stage found no
+room for the rest. Setup is now met (+8.4 ps at SS), and its own checks pass
+(idle 8.7%, one descriptor per 64 cycles 31.6%).
+
+Changes since, tried on copies of signoff-all-8's databases and not yet in one
+clean run: `ac6df14` gives the ECO stage a second hold pass with the small
+delay cell HB1xp67 where the first leaves hold under its margin. On the
+eight-lane databases from the ECO stage on (trial l8-trial-1) the hold stage
+then read +6.00 ps at FF, and the sign-off command's slack check passed with
++0.7 ps of setup at SS (`desc_valid` to `u_intake.context_load[1]/D`) and
++6.0 ps of hold at FF; the rest of that sign-off had not ended when these
+notes were written. `3aece48` and `ff2027d` let ECO1's routing rounds route a
+held 1.0 signal net again with the patch net that it meets, in place of a
+keep-out. Their trial on the 1.0.2 databases (e1-trial-1) decided nothing.
+At `3aece48` its first round released `_45607_` and `net3070`, the second
+found five new markers against other held nets, and the third failed on a
+released clock net, which `ff2027d` no longer releases. The trial of `ff2027d`
+ran beside a make of the earlier attempt that was still running in the same
+folder, so its results are not used; ECO1 on the new layout stays open.
 
 The earlier releases 1.0 (`1e16a19`), 1.1 (`a786530`) and 2.0 (the design of
 `291098e`) carry the crossing fault of D15 after both resets, and 1.0.1, 1.1.1
@@ -97,21 +121,19 @@ balancing move lands on a clock gate's output, and 1.0.2's tree came out with
 ([Settings crossing after a second core reset](runs/second_core_reset.rst)).
 
 Open:
-- Release 2.0.2's setup miss on `desc_valid` (9.0 ps at SS). Every stage
-  after the clock tree read its constraints before any parasitics, so the
-  register that the port delays count from was chosen on unwired timing, one
-  16.6 ps earlier at SS than sign-off's choice on extracted wires, and the ECO
-  stage read +7.6 ps where sign-off read -9.0 ps. Since `41592ae` each of
-  those stages reads them after its first parasitics; the final stage then
-  reads -8.80 ps on signoff-all-7's eight-lane database (run refprobe-1).
-- The idle target at both 1.x releases (15.01%, not listed) and
-  `partial_power` (57.4%, listed). Since `41592ae` the clock tree stage takes
-  out the clock buffers that its balancing left without loads; on 1.0.2's
-  layout 17 such buffers drew 0.146 mW at idle (run refprobe-1).
-- One `make signoff` from a clean checkout of the flow of `41592ae` over all
-  three levels has not finished.
-- The 1.x tree's mean insertion delay rose to 376.7 ps at SS on the routed
-  layout (333.8 ps at 1.0.1), and with it the idle clock power.
+- Release 2.0.2's hold miss on `desc_valid` (8.2 ps at FF) and release
+  1.1.2's ECO1 routing, both on the layouts of signoff-all-8. Each has a
+  change in the flow since (`ac6df14`; `3aece48` and `ff2027d`), tried on
+  copies of that run's databases, and one more `make signoff` from a clean
+  checkout over all three levels is needed. The trial's setup margin at
+  2.0.2 is +0.7 ps at SS. The ECO1 change has no valid trial: the release of
+  held nets spread the markers in the one clean part of it.
+- `partial_power` at 1.0.2 (57.0%, listed).
+- Sign-off reads 1.0.2's setup 3.7 ps worse than the flow's final stage (+2.2
+  against +5.9 ps at SS); the flow loads both corners in one session, and
+  sign-off one.
+- The 1.x tree's mean insertion delay is 376.6 ps at SS on the routed layout
+  (333.8 ps at 1.0.1).
 - CI takes longer than its 20-minute aim: 1,703 s at `bcc9f7f` (ci-11) and
   1,812 s on an idle machine at `a6f3da5` (ci-10). Later commits change no
   file that CI's targets run; the Makefile changed only in `make signoff`.
@@ -148,11 +170,12 @@ Verilator, Icarus Verilog, KLayout with its Python module, ImageMagick's
   `scan-sim`, `reset-sim`, `cdc-sim` and `operand-hold`.
 
 A stage runs again only when the content of its inputs or its settings
-changes, and the thread count is one of them. CI passed at `bcc9f7f` in
-1,703 s with the locked folder beside a clean clone and an empty HOME (ci-11),
-and at `a6f3da5` in 1,812 s on an otherwise idle machine (ci-10). From an empty `build/`, `make signoff` at `d8d3612` built and judged all
-three levels in 4 h 54 min, largest process 23.3 GB, and exited with status 2
-(signoff-all-7). The block's use at a top is in
+changes, and the thread count is one of them. CI passed at `4269098` in
+1,317 s with the locked folder beside a clean clone and an empty HOME (ci-12),
+and at `a6f3da5` in 1,812 s on an otherwise idle machine (ci-10). From an
+empty `build/`, `make signoff` at `4269098` built and judged all three levels
+in 4 h 8 min, largest process 23.1 GB, and exited with status 2
+(signoff-all-8). The block's use at a top is in
 [Eauze-DAS integration](doc/integration.rst), its function in the
 [specification](doc/specification.rst) and [interface](doc/interface.rst), and
 every run in [Runs](runs/runs.rst).
