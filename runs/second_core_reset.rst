@@ -383,8 +383,10 @@ Changes since, each tried on copies of signoff-all-8's databases:
   of setup at SS and +6.0 ps of hold at FF, the hold stage +6.00 ps at FF, and
   the final stage +2.8 ps of setup. The sign-off command's slack check passed
   (42 of 42): +0.7 ps of setup at SS, ``desc_valid`` to
-  ``u_intake.context_load[1]/D``, and +6.0 ps of hold at FF. The rest of its
-  checks had not ended when this record was written.
+  ``u_intake.context_load[1]/D``, and +6.0 ps of hold at FF, and the whole
+  run ended ``SIGNOFF PASS eauze_das_lanes8: 30 passed; not applicable:
+  frozen, antenna, rebuilt, levels`` with every own check passed (idle 8.7%,
+  one descriptor per 64 cycles 31.6%, scan shift, reset, operand hold).
 - ``3aece48``: a marker between a patch net and a held 1.0 net makes the next
   ECO1 round route that net again with the patch nets, in place of a
   keep-out. Trial e1-trial-1 (ECO1 on the 1.0.2 database) decided nothing. At 3aece48

@@ -90,10 +90,11 @@ Changes since, tried on copies of signoff-all-8's databases and not yet in one
 clean run: `ac6df14` gives the ECO stage a second hold pass with the small
 delay cell HB1xp67 where the first leaves hold under its margin. On the
 eight-lane databases from the ECO stage on (trial l8-trial-1) the hold stage
-then read +6.00 ps at FF, and the sign-off command's slack check passed with
-+0.7 ps of setup at SS (`desc_valid` to `u_intake.context_load[1]/D`) and
-+6.0 ps of hold at FF; the rest of that sign-off had not ended when these
-notes were written. `3aece48` and `ff2027d` let ECO1's routing rounds route a
+then read +6.00 ps at FF, and `make lanes8-signoff` ended with `SIGNOFF PASS
+eauze_das_lanes8: 30 passed`, +0.7 ps of setup at SS (`desc_valid` to
+`u_intake.context_load[1]/D`) and +6.0 ps of hold at FF, with every own check
+passed (idle 8.7%, one descriptor per 64 cycles 31.6%). A trial on copies is
+not the clean run that signs a level off. `3aece48` and `ff2027d` let ECO1's routing rounds route a
 held 1.0 signal net again with the patch net that it meets, in place of a
 keep-out. Their trial on the 1.0.2 databases (e1-trial-1) decided nothing.
 At `3aece48` its first round released `_45607_` and `net3070`, the second
