@@ -28,7 +28,8 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) /opt/signoff/sdc.tcl
 
 all: place
 
-# kit libraries, unzipped under build/
+# kit libraries, unzipped under build/, and a run-time copy of the technology LEF with the
+# short-edge spacing rules (scripts/tech_lef.py)
 LIB_DIR := $(BUILD)/lib
 CORNERS := SS TT FF
 FLAVOURS := LVT RVT SLVT
@@ -44,9 +45,10 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
 
 lib:
 	@$(STAGE) --name lib --stamp $(LIB_DIR)/stamp \
-	  --input scripts/unpack_liberty.py $(KIT_LIBERTY) \
-	  $(addprefix --output ,$(call build_liberty,SS,$(FLAVOURS)) $(MACRO_LIBS)) \
-	  -- $(PYTHON) scripts/unpack_liberty.py $(LIB_DIR) $(KIT_LIBERTY)
+	  --input scripts/unpack_liberty.py scripts/tech_lef.py $(KIT_LIBERTY) $(KIT_TECH_LEF) \
+	  $(addprefix --output ,$(call build_liberty,SS,$(FLAVOURS)) $(MACRO_LIBS) $(TECH_LEF)) \
+	  -- sh -c '$(PYTHON) scripts/unpack_liberty.py $(LIB_DIR) $(KIT_LIBERTY) && \
+	  $(PYTHON) scripts/tech_lef.py $(KIT_TECH_LEF) $(TECH_LEF)'
 
 # synthesis at the slow corner, LVT
 SYNTH_VT := L
@@ -72,7 +74,8 @@ synth: lib
 
 # physical stages
 NETLIST := $(BUILD)/synth/$(DESIGN).v
-TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TECH_LEF := $(LIB_DIR)/asap7_tech_1x_201209_eol.lef
 SC_LEF := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SLOW_LIBS = $(call build_liberty,SS,$(FLAVOURS)) $(MACRO_LIBS)

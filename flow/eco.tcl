@@ -365,7 +365,9 @@ proc drc_violations {file_name} {
 }
 
 set start [clock seconds]
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# V1 pads inside the pins that they land on, as in the route stage
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 puts "eco detailed route: [expr {[clock seconds] - $start}] s"
 foreach guard $pin_guards {
   odb::dbObstruction_destroy $guard

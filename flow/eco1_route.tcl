@@ -116,7 +116,9 @@ global_route -verbose -allow_congestion
 set start [clock seconds]
 # Markers that stay after the router's passes are judged in the next session, on the patched
 # database, together with those that the router does not report against held shapes.
-detailed_route -output_drc $report_dir/eco1_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+# V1 pads inside the pins that they land on, as in the route stage
+detailed_route -output_drc $report_dir/eco1_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1 \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 set line "eco1 detailed route: [expr {[clock seconds] - $start}] s, [detailed_route_num_drvs] violations left"
 puts $line
 puts $summary $line

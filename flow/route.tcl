@@ -107,7 +107,11 @@ write_guides $out_dir/$::env(DESIGN).guide
 
 # detailed route
 set start [clock seconds]
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# A V1 pad lies wholly inside the cell pin that it lands on (via in pin on M1): a pad that juts from
+# a pin makes edges shorter than 37 nm, which need 25 nm to a longer edge (the design rule
+# manual's M1.S.2) even within one net, where the router's spacing rules do not look.
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 foreach guard $pin_guards {
   odb::dbObstruction_destroy $guard
