@@ -87,6 +87,12 @@ signoff-all-8    4269098  ECO1 on 1.0.2     \-       \-        \-       \-      
 signoff-all-8    4269098  2.0.2             +8.44    0.0       -8.21    \-       0     82,729 cells        `second_core_reset.rst`_
 l8-trial-1       ac6df14  2.0.2 from ECO    +0.7     0.0       +6.0     \-       \-    signoff-all-8 dbs   `second_core_reset.rst`_
 e1-trial-1       3aece48  ECO1 rounds       \-       \-        \-       \-       \-    stopped, round 3    `second_core_reset.rst`_
+fp-gds-1         ecc55a1  floorplans, GDS   \-       \-        \-       \-       \-    16 V8 cuts out      `layout_rules.rst`_
+fp-gds-2         7f692f4  floorplans, GDS   \-       \-        \-       \-       \-    no V8 cut out       `layout_rules.rst`_
+gcd-stock        none     stock gcd, GDS    \-       \-        \-       \-       \-    M1 82, M3 8 gaps    `layout_rules.rst`_
+gcd-eol          none     stock gcd, GDS    \-       \-        \-       \-       \-    M1 16 gaps          `layout_rules.rst`_
+gcd-eol-vip      none     stock gcd, GDS    \-       \-        \-       \-       \-    no gap              `layout_rules.rst`_
+pin-access-1     none     pin access        \-       \-        \-       \-       \-    0 of 171,715 bare   `layout_rules.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -112,6 +118,7 @@ stopped at filler placement before writing its database.
 .. _release_2_0.rst: release_2_0.rst
 .. _settings_crossing.rst: settings_crossing.rst
 .. _second_core_reset.rst: second_core_reset.rst
+.. _layout_rules.rst: layout_rules.rst
 .. _place_timing.rst: place_timing.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst
@@ -202,6 +209,16 @@ signoff-all-8's eight-lane databases, from the ECO stage on, and e1-trial-1
 ``make eco1-final`` and ``eco1-signoff`` at 3aece48 on copies of its 1.0.2
 databases, from the ECO1 routing rounds on; its run at ff2027d raced an
 earlier make in the same folder and is not used.
+
+Fp-gds-1 and fp-gds-2 are the floorplan databases of both levels at ecc55a1
+and 7f692f4, streamed to GDS and read by the cut rule of
+``scripts/check_gds_rules.py``. Gcd-stock, gcd-eol and gcd-eol-vip are the
+flow's stock ``gcd`` design on this kit, routed with the flow's defaults at 4
+threads, with the kit's technology LEF, with the end-of-line copy of 15d4e1a,
+and with that copy and V1 pads inside the pins; their rows give the check's
+short-edge gaps. Pin-access-1 is ``pin_access`` with that copy and via in pin
+on the placed 1.0 database of a ``make signoff`` from a clean checkout of
+7f692f4, which was stopped after placement when 15d4e1a took its place.
 
 The project's own checks of utilization, Vt mix, gating share, port register
 skew, clock slew and idle and partial power on the placed and clock-tree

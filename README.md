@@ -39,7 +39,7 @@ laid out anew. The earlier releases 1.0.1, 1.1.1 and 2.0.1 (the design of
 | Hold, SS / TT / FF | no violation | +15.1 / +13.4 / +6.2 ps | not built | +11.2 / +8.3 / -8.2 ps |
 | Port register skew, SS / TT / FF | 47.15 ps | 24.8 / 19.4 / 21.4 ps | not built | 16.5 / 17.7 / 22.0 ps |
 | Clock-pin slew | 60 ps | 25.1 ps | not built | 27.5 ps |
-| DRC, LVS, opens, shorts | clean | clean | not built | clean |
+| DRC, LVS, opens, shorts | clean | sign-off clean; short-edge gaps not measured | not built | sign-off clean; 16 V8 cuts outside M8, gaps not measured |
 | Static IR drop, VDD / VSS | 3% | 0.59% / 0.82% (est.) | not built | 0.71% / 1.34% (est.) |
 | Power at TT, workload | none | 64.6 mW, 48.1 of it SRAM (est.) | not built | 71.3 mW, 48.0 of it SRAM (est.) |
 | Idle; one descriptor per 64 cycles | 15%; 45% of full | 14.2%; 57.0%, open | not built | 8.7%; 31.6% |
@@ -58,63 +58,39 @@ records the fix, the clock tree and flow work and these runs.
 
 ## Closed and open
 
-Releases 1.0.2, 1.1.2 and 2.0.2 are the releases of the second-reset mend.
-Run signoff-all-8 built all three from one clean checkout of `4269098`, whose
-flow reads each stage's constraints after its parasitics and takes out clock
-buffers without loads (`41592ae`). None of the three is signed off.
+No level of releases 1.0.2, 1.1.2 and 2.0.2 is signed off. Commit `15d4e1a`
+carries the second-reset mend (the RTL of `83e18dd`), the floorplan that keeps
+the banks' grid halo off the core ring (`aecff57`), the routing rules that
+keep short-edge gaps (a run-time technology LEF with 25 nm end-of-line
+spacing on M1 to M3, and V1 pads inside the pins they land on), the ECO
+stage's second hold pass (`ac6df14`) and ECO1's routing rounds that route a
+held signal net again with the patch net that it meets (`3aece48`,
+`ff2027d`). Run signoff-all-9, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of `15d4e1a`, lays out all three
+levels with them; its results are not in yet.
 
-The layouts of signoff-all-8 also break the kit's V8.AUX.1 at both ends of
-one strap in the eight-lane floorplan, where the SRAM grid's halo had cut the
-core ring (62.67 um, at y 2.84 to 3.64 and 141.08 to 141.88 um); the sign-off
-drc's sampled windows missed it. The floorplan now keeps that halo off the ring,
-and `make gds-rules` judges every cut and the short-edge gaps over each level's
-whole GDS (`gds_rules` in the pending list). Neither change has been through a
-clean run yet.
+The table gives the last complete run, signoff-all-8 at `4269098`, whose
+layouts predate those changes. Only 1.0.2 passed the sign-off command there
+(`SIGNOFF PASS eauze_das: 29 passed`); one descriptor per 64 cycles drew 57.0%
+of full-load power against 45%, which four lanes cannot meet, since that is
+half their full rate (`partial_power`, listed). ECO1 left one routing marker
+on M2 after four rounds, so 1.1.2 was not built, and 2.0.2 missed hold by 8.2
+ps at FF from `desc_valid` to `u_intake.desc_ready_reg/D`.
 
-Release 1.0.2 passes every check of the sign-off command (`SIGNOFF PASS
-eauze_das: 29 passed`) and every own check but one. Idle now draws 14.2% of
-full-load standard-cell power (15.01% on signoff-all-7's layout), and one
-descriptor per 64 cycles 57.0% against 45%, which four lanes cannot meet (it
-is half their full rate); that miss stays listed (`partial_power`).
-
-Release 1.1.2 was not built. ECO1's routing rounds on the new 1.0.2 layout left
-one marker after four rounds, where the patch net `_45613_` meets the held 1.0
-net `_45609_` at one of its pins (69.07, 57.31 um, M2); each round's keep-out
-only moved the marker round that pin. A second attempt, made by the next target
-of `make signoff`, was stopped by the kernel for memory while another layout
-run routed beside it. Only its function checks passed (`SIGNOFF FAIL
-eauze_das_eco1`: lock, design, bench, coverage, mutants, size and faults).
-
-Release 2.0.2 fails the sign-off command's hold check by 8.2 ps at FF, in both
-modes, from `desc_valid` to `u_intake.desc_ready_reg/D` (`SIGNOFF FAIL
-eauze_das_lanes8 (not signed off): 28 passed; failed: slack`). With the port
-reference now the same as sign-off's, the ECO stage saw 36.8 ps of setup room
-at SS on that path, less than the 64 ps of its one hold buffer (HB4xp67), and
-left the endpoint at -10.4 ps; its flavour changes and the hold stage found no
-room for the rest. Setup is now met (+8.4 ps at SS), and its own checks pass
-(idle 8.7%, one descriptor per 64 cycles 31.6%).
-
-Changes since, tried on copies of signoff-all-8's databases and not yet in one
-clean run: `ac6df14` gives the ECO stage a second hold pass with the small
-delay cell HB1xp67 where the first leaves hold under its margin. On the
-eight-lane databases from the ECO stage on (trial l8-trial-1) the hold stage
-then read +6.00 ps at FF, and `make lanes8-signoff` ended with `SIGNOFF PASS
-eauze_das_lanes8: 30 passed`, +0.7 ps of setup at SS (`desc_valid` to
-`u_intake.context_load[1]/D`) and +6.0 ps of hold at FF, with every own check
-passed (idle 8.7%, one descriptor per 64 cycles 31.6%). A trial on copies is
-not the clean run that signs a level off. `3aece48` and `ff2027d` let ECO1's routing rounds route a
-held 1.0 signal net again with the patch net that it meets, in place of a
-keep-out. Their trial on the 1.0.2 databases (e1-trial-1) decided nothing.
-At `3aece48` its first round released `_45607_` and `net3070`, the second
-found five new markers against other held nets, and the third failed on a
-released clock net, which `ff2027d` no longer releases. The trial of `ff2027d`
-ran beside a make of the earlier attempt that was still running in the same
-folder, so its results are not used; ECO1 on the new layout stays open.
-
-The earlier releases 1.0 (`1e16a19`), 1.1 (`a786530`) and 2.0 (the design of
-`291098e`) carry the crossing fault of D15 after both resets, and 1.0.1, 1.1.1
-and 2.0.1 (the design of `a88c6fa`, which signoff-all-5 and lanes8-run-6
-signed off) the case of a second core reset. Their records stay in `runs/`.
+Whole-die rules of the delivered releases. Releases 2.0 (`291098e`) and 2.0.1
+(`a88c6fa`), like signoff-all-8's 2.0.2, carry 16 V8 cuts that stick out of
+the M8 core ring, at x = 62.671 um, y = 2.84 to 3.64 um and 141.08 to 141.88
+um (the kit's V8.AUX.1): their floorplan scripts equal those of `ecc55a1`,
+whose eight-lane floorplan holds them, and no later stage draws on M8 or M9.
+The floorplan of releases 1.0, 1.1, 1.0.1 and 1.1.1 holds no cut outside its
+metals. No delivered release was measured for short-edge gaps. The flow's
+stock `gcd`, routed with the kit's LEF, had 82 on M1 and 8 on M3, so the
+releases routed with that LEF probably carry them too
+([Cuts and short-edge gaps over the whole die](runs/layout_rules.rst)).
+Sign-off's DRC passed on all of them, because it samples 10 um windows of a
+die this large and its deck flags a short edge only against another short
+edge. `make gds-rules` now judges both rules over each level's whole GDS, and
+the fault of the command stays listed (`gds_rules`).
 
 The RTL of `83e18dd` mends the second-reset case: a core without settings
 loads only a request that its synchronizer raises 15 `clk_core` cycles or more
@@ -122,30 +98,22 @@ after its reset ended, so it takes no set from before a configuration reset
 that follows its own within 8 ns, whatever core resets came before. The
 crossing testbench's `second_core_reset` fails on the RTL of `a88c6fa` (108 of
 108 runs) and passes on the new RTL, and the faults check catches the wait
-taken out at 1.x and at eight lanes. The first layout of that RTL
-(signoff-all-6) did not close at 1.x, because the clock tree stage's balancing
-hung leaf buffers on the outputs of weak clock gates. Since `d8d3612` no
-balancing move lands on a clock gate's output, and 1.0.2's tree came out with
-48.2 ps of skew at SS, against 95.9 ps for 1.0.1
+taken out at 1.x and at eight lanes
 ([Settings crossing after a second core reset](runs/second_core_reset.rst)).
+The earlier releases 1.0 (`1e16a19`), 1.1 (`a786530`) and 2.0 carry the
+crossing fault of D15 after both resets, and 1.0.1, 1.1.1 and 2.0.1 (the
+design of `a88c6fa`, which signoff-all-5 and lanes8-run-6 signed off) the case
+of a second core reset.
 
 Open:
-- Release 2.0.2's hold miss on `desc_valid` (8.2 ps at FF) and release
-  1.1.2's ECO1 routing, both on the layouts of signoff-all-8. Each has a
-  change in the flow since (`ac6df14`; `3aece48` and `ff2027d`), tried on
-  copies of that run's databases, and one more `make signoff` from a clean
-  checkout over all three levels is needed. The trial's setup margin at
-  2.0.2 is +0.7 ps at SS. The ECO1 change has no valid trial: the release of
-  held nets spread the markers in the one clean part of it.
-- `partial_power` at 1.0.2 (57.0%, listed).
-- Sign-off reads 1.0.2's setup 3.7 ps worse than the flow's final stage (+2.2
-  against +5.9 ps at SS); the flow loads both corners in one session, and
-  sign-off one.
-- The 1.x tree's mean insertion delay is 376.6 ps at SS on the routed layout
-  (333.8 ps at 1.0.1).
-- CI takes longer than its 20-minute aim: 1,703 s at `bcc9f7f` (ci-11) and
-  1,812 s on an idle machine at `a6f3da5` (ci-10). Later commits change no
-  file that CI's targets run; the Makefile changed only in `make signoff`.
+- Sign-off of 1.0.2, 1.1.2 and 2.0.2 from run signoff-all-9.
+- `partial_power` at 1.x (listed).
+- `gds_rules`: sign-off's DRC samples windows and misses short-edge gaps
+  against long edges; `make gds-rules` stands in.
+- The 1.x flow loads both corners in one session, and sign-off one, so their
+  setup figures differ by a few ps.
+- CI takes longer than its 20-minute aim (1,230 s at `7f692f4` on landing,
+  1,812 s on an idle machine at `a6f3da5`).
 - Flat timing of a top and a top power grid against the abstract are not run.
 - ECO1's routed database is not reproducible byte for byte: `flow/eco1.tcl`
   sorts the nets to route by object handle, so their wires are replayed in
@@ -157,7 +125,9 @@ The project needs these tools on the path: `signoff` (the sign-off command;
 only its SIGNOFF PASS signs a level off), Yosys with `read_slang`, OpenROAD,
 Verilator, Icarus Verilog, KLayout with its Python module, ImageMagick's
 `convert`, GNU make and Python 3 with pytest. The ASAP7 platform is read from
-`$FLOW_HOME/platforms/asap7`, and run-time copies go under `build/`.
+`$FLOW_HOME/platforms/asap7`, and run-time copies go under `build/`: the
+Liberty files, unpacked, and the technology LEF with a 25 nm end-of-line
+spacing on M1 to M3 (`scripts/tech_lef.py`), which every stage reads.
 
 - `make test` runs the model tests and the bench at four lanes.
 - `make ci`, which `.ci/run` runs, checks every level side by side: lock,
@@ -176,7 +146,12 @@ Verilator, Icarus Verilog, KLayout with its Python module, ImageMagick's
   (2.0, `build/lanes8/flow/`); `make signoff-release1`, `eco1-signoff` and
   `lanes8-signoff` add the own checks and the sign-off command.
 - The own checks are `make design-targets`, `clock-targets`, `power-targets`,
-  `scan-sim`, `reset-sim`, `cdc-sim` and `operand-hold`.
+  `scan-sim`, `reset-sim`, `cdc-sim`, `operand-hold` and `gds-rules`. The
+  last judges each level's whole final GDS for V1 to V8 cuts outside their
+  metals and for short-edge gaps (`scripts/check_gds_rules.py`), which
+  sign-off's sampled DRC windows can miss; `make gds-rules-test` runs it on
+  three small layouts that `tests/gds_rules/run_tests.py` writes, one clean
+  and two with faults.
 
 A stage runs again only when the content of its inputs or its settings
 changes, and the thread count is one of them. CI passed at `4269098` in
@@ -194,13 +169,15 @@ every run in [Runs](runs/runs.rst).
 The run records and the design review give each in full.
 - One mutant survives at every level (the reset value of `u_intake.point_first`).
 - The four reset synchronizer flops are not in the scan chains.
-- Sign-off's DRC draws 52 of 260 windows at 1.0.
+- Sign-off's DRC draws 52 of 260 windows at 1.0, and its deck flags a short
+  edge only against another short edge; `make gds-rules` stands in over the
+  whole die for the cut and short-edge rules alone.
 - The ECO stages route every net again (70 minutes of detailed routing at 2.0.1).
 - ECO1's routing rests on the checker, since the router ignores held shapes.
 - No ECO1 spare group lies between the bank rows at 1.1.1, so a change there routes up to 36 um.
 - The ECO1 patch is found by random simulation, and `equiv` is its proof.
 - After database edits, routing must estimate from placement (EST-0104).
-- Hold at FF (+6.1 ps at 1.0.2 and 1.1.2, +5.3 ps at 2.0.2) has a small margin, and 2.0.2 misses setup at SS by 9.0 ps.
+- Hold at FF and setup at SS leave only a few ps at each level (see the table).
 - The clock tree stage judges each balancing move on the arrivals from before its round, so moves onto one net add up (eight u_fuse entry gates onto one buffer at 1.0.2).
 - Chains stitched by leaf carry more wire than chains stitched by location.
 - Equivalence holds `scan_en` and `test_mode` at 0.
