@@ -83,6 +83,23 @@ minutes): every one of 171,715 cell pins got an access point.
 Signoff-all-9
 -------------
 
+Run signoff-all-9 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a
+clean checkout of 15d4e1a with an empty ``build/``. Its 1.0 route stage
+ended with no marker after 7,948 s of detailed routing (18,041 markers after
+the first pass, 3,327 after the second, 2,317 after the third). Streamed to
+GDS by hand (route-gds-1), that database passes every rule of the check:
+
+====== ========== ========================================
+Layer  Cuts       Short edges, gaps under the rule
+====== ========== ========================================
+V8     67,070     none outside M8 or M9 (V1 to V7 likewise)
+M1     \-         1,215,880 short edges, no gap
+M2     \-         537,134 short edges, no gap
+M3     \-         340,564 short edges, no gap
+M8     \-         55,560 short edges, no gap
+M9     \-         none
+====== ========== ========================================
+
 RESULTS
 
 What was not checked

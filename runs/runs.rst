@@ -93,6 +93,7 @@ gcd-stock        none     stock gcd, GDS    \-       \-        \-       \-      
 gcd-eol          none     stock gcd, GDS    \-       \-        \-       \-       \-    M1 16 gaps          `layout_rules.rst`_
 gcd-eol-vip      none     stock gcd, GDS    \-       \-        \-       \-       \-    no gap              `layout_rules.rst`_
 pin-access-1     none     pin access        \-       \-        \-       \-       \-    0 of 171,715 bare   `layout_rules.rst`_
+route-gds-1      15d4e1a  1.0 route, GDS    -8.2     -8.2      -5.3     \-       0     no gap, no cut out  `layout_rules.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -219,6 +220,9 @@ and with that copy and V1 pads inside the pins; their rows give the check's
 short-edge gaps. Pin-access-1 is ``pin_access`` with that copy and via in pin
 on the placed 1.0 database of a ``make signoff`` from a clean checkout of
 7f692f4, which was stopped after placement when 15d4e1a took its place.
+Route-gds-1 is the route stage's 1.0 database of signoff-all-9, written as
+DEF and streamed by ``scripts/stream_gds.py`` outside the run; its slack is the
+route stage's own, before the ECO stage.
 
 The project's own checks of utilization, Vt mix, gating share, port register
 skew, clock slew and idle and partial power on the placed and clock-tree

@@ -67,7 +67,10 @@ stage's second hold pass (`ac6df14`) and ECO1's routing rounds that route a
 held signal net again with the patch net that it meets (`3aece48`,
 `ff2027d`). Run signoff-all-9, `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` from a clean checkout of `15d4e1a`, lays out all three
-levels with them; its results are not in yet.
+levels with them, and no level of it has reached the sign-off command yet.
+Its 1.0 route stage ended with no router marker, and that database, streamed
+to GDS outside the run, holds no cut outside its metals and no short-edge gap
+(route-gds-1). With the new rules, detailed routing took 7,948 s at 1.0.
 
 The table gives the last complete run, signoff-all-8 at `4269098`, whose
 layouts predate those changes. Only 1.0.2 passed the sign-off command there
@@ -172,7 +175,7 @@ The run records and the design review give each in full.
 - Sign-off's DRC draws 52 of 260 windows at 1.0, and its deck flags a short
   edge only against another short edge; `make gds-rules` stands in over the
   whole die for the cut and short-edge rules alone.
-- The ECO stages route every net again (70 minutes of detailed routing at 2.0.1).
+- The ECO stages route every net again, and with the short-edge rules one detailed route of 1.0 takes 2 h 12 min at 8 threads (signoff-all-9).
 - ECO1's routing rests on the checker, since the router ignores held shapes.
 - No ECO1 spare group lies between the bank rows at 1.1.1, so a change there routes up to 36 um.
 - The ECO1 patch is found by random simulation, and `equiv` is its proof.
