@@ -10,13 +10,16 @@ block works in the Eauze-DAS specification. Release 2.0.2, the eight-lane
 derivative, is covered in its own section (`Release 2.0.2 (eight lanes)`_).
 
 Release 1.0.2 is release 1.0 with the settings crossing mended, also for a
-second core reset (the Eauze-DAS design review, item D15). The figures below
-are those of its layout, from run signoff-all-7: ``make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record`` from a clean checkout of commit d8d3612 with an empty
-``build/``. Its sign-off state and what stays open are in `Open items`_. Every
-table of figures names its run, and those of release 1.1.2, the ECO on this
-layout, come from the same run (`Release 1.1 (ECO1)`_). Figures that rest on
-the SRAM's typical-only Liberty are marked as estimates.
+second core reset (the Eauze-DAS design review, item D15). Every table of
+figures names the run that measured it, and both runs are ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout with an empty
+``build/``. The outline, pins and power grid of each level come from run
+signoff-all-9, at commit 15d4e1a. The other figures are those of run
+signoff-all-7, at commit d8d3612, whose routed layouts differ from those of
+the current flow. The sign-off state and what stays open are in `Open
+items`_. The spare cell figures of release 1.1.2, the ECO on the 1.0.2 layout,
+are those of signoff-all-7 (`Release 1.1 (ECO1)`_). Figures that rest on the
+SRAM's typical-only Liberty are marked as estimates.
 
 Abstract
 --------
@@ -30,8 +33,8 @@ The macro's origin is its lower left corner.
 =========== ============ ============ ============ =============
 Outline     Width        Height       Area         Run
 =========== ============ ============ ============ =============
-Die         198.396 um   127.440 um   25,283.6 um2 signoff-all-7
-Core        189.756 um   118.800 um   22,543.0 um2 signoff-all-7
+Die         198.396 um   127.440 um   25,283.6 um2 signoff-all-9
+Core        189.756 um   118.800 um   22,543.0 um2 signoff-all-9
 =========== ============ ============ ============ =============
 
 Pins
@@ -63,9 +66,10 @@ From north to south the west edge carries the current-map offsets
 ``desc_ready``, then the weights and tag and the history-map offsets. The fill
 pins sit above the current-map banks. The pins of scan chain 15, the
 ``clk_cfg`` chain, sit beside the register port. The other chains alternate
-input and output from chain 0 eastward. The counts and positions were read from
-the LEF and the database of run signoff-all-7. The LEF also has the supply pins ``VDD``
-and ``VSS``, 72 shapes each on M9 (`Power grid`_).
+input and output from chain 0 eastward. The outline, counts and positions
+were read from the floorplan and routed databases of run signoff-all-9
+(``build/flow/floorplan/`` and ``build/flow/route/``). The supply pins ``VDD``
+and ``VSS`` have 72 shapes each on M9 (`Power grid`_).
 
 Routing blockage
 ~~~~~~~~~~~~~~~~
@@ -108,21 +112,22 @@ ring sides on M9 are the supply pins.
 ======================== =============== ================ ======================= =============
 Shape                    Width           Pitch, each net  Position (um)           Run
 ======================== =============== ================ ======================= =============
-M9 straps, VSS           0.60 um         2.70 um, 70      left edges x 5.37 to    signoff-all-7
+M9 straps, VSS           0.60 um         2.70 um, 70      left edges x 5.37 to    signoff-all-9
                                                           191.67, y 1.30 to
                                                           126.14
-M9 straps, VDD           0.60 um         2.70 um, 70      left edges x 6.72 to    signoff-all-7
+M9 straps, VDD           0.60 um         2.70 um, 70      left edges x 6.72 to    signoff-all-9
                                                           193.02, y 1.30 to
                                                           126.14
-M9 ring, VDD             0.96 um         \-               x 1.30 and 196.136      signoff-all-7
-M9 ring, VSS             0.96 um         \-               x 2.76 and 194.676      signoff-all-7
-M8 ring, VDD             0.96 um         \-               y 1.30 and 125.18       signoff-all-7
-M8 ring, VSS             0.96 um         \-               y 2.76 and 123.72,      signoff-all-7
-                                                          broken over the banks
+M9 ring, VDD             0.96 um         \-               x 1.30 and 196.136      signoff-all-9
+M9 ring, VSS             0.96 um         \-               x 2.76 and 194.676      signoff-all-9
+M8 ring, VDD             0.96 um         \-               y 1.30 and 125.18       signoff-all-9
+M8 ring, VSS             0.96 um         \-               y 2.76 and 123.72       signoff-all-9
 ======================== =============== ================ ======================= =============
 
 VSS and VDD straps alternate, 1.35 um apart from center to center. The 70
-straps and 2 ring sides of each net make its 72 pin shapes.
+straps and 2 ring sides of each net make its 72 pin shapes. Every ring side is
+one unbroken shape, on M8 also where it passes the bank rows. The shapes were
+read from the floorplan and routed databases of run signoff-all-9.
 
 The top feeds the block from above. Its own M8 and M9 grid must stop at the
 edge of each copy, because both layers are obstructed over the die. Its Pad
@@ -517,8 +522,9 @@ the top it is a new macro (`Changes for the top`_). ``make lanes8-views``
 builds it under ``build/lanes8/flow/`` at 7 threads (``LANES8_CORES``) from
 the release 1.1.2 copy of the sources with ``EAUZE_DAS_LANES`` defined as 8.
 
-The figures below come from run signoff-all-7, the run of release 1.x, which
-built every stage of this level as well. The run's own checks at eight lanes
+The outline and pins below come from run signoff-all-9. The other figures of
+this section come from run signoff-all-7, the run of release 1.x, which built
+every stage of this level as well. That run's own checks at eight lanes
 all passed, but the sign-off command ended with ``SIGNOFF FAIL
 eauze_das_lanes8 (not signed off): 28 passed; failed: slack; not applicable:
 frozen, antenna, rebuilt, levels, record``. One setup path at SS misses by
@@ -535,8 +541,8 @@ and each edge keeps its 1.x order, spread over the longer edge.
 =========== ============ ============ ============ ================
 Outline     Width        Height       Area         Run
 =========== ============ ============ ============ ================
-Die         226.152 um   144.720 um   32,728.7 um2 signoff-all-7
-Core        217.512 um   136.080 um   29,599.0 um2 signoff-all-7
+Die         226.152 um   144.720 um   32,728.7 um2 signoff-all-9
+Core        217.512 um   136.080 um   29,599.0 um2 signoff-all-9
 =========== ============ ============ ============ ================
 
 ====== ===== ==== =============================================================== ===================
@@ -551,10 +557,11 @@ south  M5    4    ``test_mode``, ``rst_core_n``, ``clk_core``, ``scan_en``      
 south  M5    30   ``scan_in[14:0]``, ``scan_out[14:0]``                           x 135.372 to 220.380
 ====== ===== ==== =============================================================== ===================
 
-The counts and positions were read from the LEF and the final DEF of run
-signoff-all-7, and the core starts at (4.32, 4.32) um. The fill pins sit
-over the current-map banks (x 44.33 to 132.81 um), and ``desc_valid`` is at
-y 81.372 um. ``VDD`` and ``VSS`` have 82 shapes each on M9, 80 straps of
+The outline, counts and positions were read from the floorplan and clock tree
+databases of run signoff-all-9 (``build/lanes8/flow/floorplan/`` and
+``build/lanes8/flow/cts/``), and the core starts at (4.32, 4.32) um. The fill
+pins sit over the current-map banks (x 44.33 to 132.81 um), and
+``desc_valid`` is at y 81.372 um. ``VDD`` and ``VSS`` have 82 shapes each on M9, 80 straps of
 0.60 um at 2.70 um for each net and two ring sides (`Power grid`_), and M1 to
 M9 are obstructed (`Routing blockage`_).
 
@@ -750,8 +757,13 @@ known weaknesses of the final layout. A later run, signoff-all-8 at commit
 passed the sign-off command and the idle target (14.2%), its 1.1.2 was not
 built and its 2.0.2 missed hold at FF by 8.2 ps, so no release of that run
 replaces the views and figures of these notes (the project's README, Closed
-and open). On signoff-all-7's layout the idle figure below is not a listed
-row: the locked list of open items takes no new row.
+and open). Run signoff-all-9 lays the three levels out again with the flow of
+commit 15d4e1a, and these notes take only its outline, pins and power grid so
+far. It is also the first run of the whole-die GDS rules check (``make
+gds-rules``), which stands in for the sign-off DRC's sampled windows under the
+row ``gds_rules`` of ``signoff/pending``. On signoff-all-7's layout the idle
+figure below is not a listed row: the locked list of open items takes no new
+row.
 
 ====================================== ===================================== ==================
 Item                                   Figure                                Run
@@ -777,6 +789,7 @@ Hold margin at FF (release 2.0.2)      +5.26 ps, ``desc_valid`` to           sig
 DRC coverage (release 2.0.2)           69 of the 345 windows that the deck   signoff-all-7
                                        draws
 Flat timing of a top (release 2.0.2)   not run
+Whole-die GDS rules, every level       not measured yet
 ====================================== ===================================== ==================
 
 The partial-load target cannot be met at four lanes, because one descriptor
