@@ -58,7 +58,13 @@ records the fix, the clock tree and flow work and these runs.
 
 ## Closed and open
 
-No level of releases 1.0.2, 1.1.2 and 2.0.2 is signed off. Commit `15d4e1a`
+Release 1.0.2 is signed off by run signoff-all-9 at `15d4e1a`: `SIGNOFF PASS
+eauze_das: 29 passed`, setup +8.3 ps at SS, hold +6.3 ps at FF, IR drop 0.82%
+(est.), drc 0 markers, and `make gds-rules` on its whole final GDS passed (no
+cut outside its metals, no short-edge gap). Its own checks passed but
+`partial_power` (57.0%, listed); idle drew 14.2%. The table below still gives
+signoff-all-8. Releases 1.1.2 and 2.0.2 are not signed off: their chains of
+signoff-all-9 were still running (ECO1 placement, 2.0's ECO stage). Commit `15d4e1a`
 carries the second-reset mend (the RTL of `83e18dd`), the floorplan that keeps
 the banks' grid halo off the core ring (`aecff57`), the routing rules that
 keep short-edge gaps (a run-time technology LEF with 25 nm end-of-line
@@ -67,7 +73,7 @@ stage's second hold pass (`ac6df14`) and ECO1's routing rounds that route a
 held signal net again with the patch net that it meets (`3aece48`,
 `ff2027d`). Run signoff-all-9, `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` from a clean checkout of `15d4e1a`, lays out all three
-levels with them, and no level of it has reached the sign-off command yet.
+levels with them.
 Its 1.0 route stage ended with no router marker, and that database, streamed
 to GDS outside the run, holds no cut outside its metals and no short-edge gap
 (route-gds-1). With the new rules, detailed routing took 7,948 s at 1.0.
