@@ -358,28 +358,34 @@ eco1-views: eco1-final
 	$(call views_recipe,eco1-)
 
 # the whole sign-off from a clean checkout: the release 1.x chain (1.0, then ECO1 on its database) at
-# 8 threads, as its databases were made, beside the eight-lane derivative at LANES8_CORES. Only their
-# detailed routes (16 and 23 GB at their peaks) take turns, which keeps a route and the other chain's
-# other stages and sign-off runs well inside the machine's 48 GB. Every
-# part runs even when an earlier one fails, and the target fails on any failure but an own check's
-# miss that signoff/pending lists under its key; the command's own verdict OPEN counts as open too.
+# 8 threads, as its databases were made, beside the eight-lane derivative at LANES8_CORES. Their
+# detailed routes (16 and 23 GB at their peaks) run side by side inside the machine's 48 GB; a build
+# that sets DETAILED_ROUTE_LOCK makes them take turns. Once release 1.0's views exist, its checks and
+# sign-off run beside the ECO1 layout, which needs only the 1.0 database. Every part runs even when
+# an earlier one fails, and the target fails on any failure but an own check's miss that
+# signoff/pending lists under its key; the command's own verdict OPEN counts as open too.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 signoff:
 	@mkdir -p build
-	@$(MAKE) -j 2 signoff-release1 lanes8-signoff NUM_CORES=8 SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
-	  DETAILED_ROUTE_LOCK=build/detailed_route.lock
+	@$(MAKE) -j 2 signoff-release1 lanes8-signoff NUM_CORES=8 SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
-# release 1.0 and ECO1: every stage from the netlist to GDS and the hand-off views, the scan shift,
-# reset, crossing and operand-hold simulations, the own target scripts on the final database, the
-# sign-off command for 1.0, then the same for ECO1. At four lanes the partial-load target is out of
-# reach, so make power-targets fails there with its listed miss, partial_power.
+# release 1.0 and ECO1: every stage from the netlist to GDS and the hand-off views; then, beside the
+# ECO1 chain, the scan shift, reset, crossing and operand-hold simulations, the own target scripts
+# on the final database and the sign-off command for 1.0. At four lanes the partial-load target is
+# out of reach, so make power-targets fails there with its listed miss, partial_power.
 LISTED_POWER_MISS = $(PYTHON) scripts/listed_miss.py --key partial_power \
   --fails "FAIL power targets: sparse"
-.PHONY: signoff-release1
+.PHONY: signoff-release1 release1-checks
 signoff-release1:
 	@status=0; \
 	$(MAKE) views NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) -k -j 2 release1-checks eco1-signoff NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	  || status=1; \
+	exit $$status
+
+release1-checks:
+	@status=0; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) cdc-sim || status=1; \
 	$(MAKE) operand-hold || status=1; \
@@ -388,9 +394,8 @@ signoff-release1:
 	$(MAKE) clock-targets CLOCK_TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) power-targets TARGETS_STAGE=final NUM_CORES=$(NUM_CORES) \
 	  || $(LISTED_POWER_MISS) --log build/targets/final/power/power.log || status=1; \
-	$(MAKE) gds-rules || $(LISTED_GDS_MISS) --log $(GDS_RULES_DIR)/rules.log || status=1; \
+	$(MAKE) gds-rules-step || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1-signoff NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 # ECO1 alone, on the release 1.0 database already built: its layout and views, the simulations
@@ -410,8 +415,7 @@ eco1-signoff:
 	$(MAKE) power-targets TARGETS_STAGE=final $(ECO1_CHECKS) POWER_DESIGN=$(ECO1_DIR)/design.json \
 	  BENCH_FILES="$(ECO1_BENCH)" POWER_MACRO_MODEL=$(ECO1_SOURCE)/model/fakeram_256x64.sv \
 	  || $(LISTED_POWER_MISS) --log build/targets/eco1/final/power/power.log || status=1; \
-	$(MAKE) gds-rules $(ECO1_CHECKS) \
-	  || $(LISTED_GDS_MISS) --log build/gds_rules/eco1/final/rules.log || status=1; \
+	$(MAKE) gds-rules-step $(ECO1_CHECKS) || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -453,17 +457,16 @@ lanes8-signoff: lanes8-source
 	$(LANES8_MAKE) design-targets TARGETS_STAGE=final || status=1; \
 	$(LANES8_MAKE) clock-targets CLOCK_TARGETS_STAGE=final || status=1; \
 	$(LANES8_MAKE) power-targets TARGETS_STAGE=final || status=1; \
-	$(LANES8_MAKE) gds-rules || $(LISTED_GDS_MISS) --log build/gds_rules/lanes8/final/rules.log || status=1; \
+	$(LANES8_MAKE) gds-rules-step || status=1; \
 	signoff run signoff/$(DESIGN)_lanes8.toml -j $(LANES8_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Whole-die rules of a level's final GDS that the sign-off drc does not judge on this design
 # (scripts/check_gds_rules.py): every cut inside both metals, and no short metal edge too close to
-# a long one. CHECK_DIR and CHECK_NAME point it at another level. Its failure passes only as the
-# miss listed under gds_rules in signoff/pending, and only where every cut lies inside its metals.
+# a long one. CHECK_DIR and CHECK_NAME point it at another level. gds-rules-step is the step that
+# make signoff runs for each level: any failure of the rules, a short-edge gap included, fails it.
 GDS_RULES_DIR = build/gds_rules/$(CHECK_NAME)final
-LISTED_GDS_MISS = $(PYTHON) scripts/listed_miss.py --key gds_rules --fails "FAIL gds rules: short-edge gaps"
-.PHONY: gds-rules gds-rules-test
+.PHONY: gds-rules gds-rules-step gds-rules-test
 gds-rules:
 	@$(STAGE) --name gds-rules --stamp $(GDS_RULES_DIR)/stamp \
 	  --input scripts/check_gds_rules.py $(CHECK_DIR)/final/$(DESIGN).gds $(call settings,KLAYOUT_VERSION) \
@@ -472,9 +475,13 @@ gds-rules:
 	  --report $(GDS_RULES_DIR)/rules.rpt
 	@cat $(GDS_RULES_DIR)/rules.log
 
-# the rules script on small layouts with and without each fault
+gds-rules-step:
+	@$(MAKE) --no-print-directory gds-rules
+
+# the rules script on small layouts with and without each fault, then make signoff's step on a
+# whole-level layout with and without a short-edge gap
 gds-rules-test:
-	$(KLAYOUT_PYTHON) tests/gds_rules/run_tests.py --out build/test/gds_rules
+	$(KLAYOUT_PYTHON) tests/gds_rules/run_tests.py --out build/test/gds_rules --make '$(MAKE)'
 
 # scan shift through every chain, on the placed database or, with SCAN_SIM_STAGE = final, the final one
 CHECK_DIR ?= $(BUILD)
@@ -645,12 +652,14 @@ power-activity: $(TARGETS_STAGE)
 	  --liberty $(call build_liberty,TT,$(FLAVOURS)) --jobs $(NUM_CORES)
 	@cat $(POWER_DIR)/activity.log
 
+# A routed level's power is taken on its final stage's extracted wires (POWER_SPEF).
+POWER_SPEF = $(if $(filter final,$(TARGETS_STAGE)),$(CHECK_DIR)/final/$(DESIGN).spef)
 power-targets: power-activity
 	@$(STAGE) --name power-targets --stamp $(POWER_DIR)/power.stamp \
 	  --input scripts/power_ratio.tcl $(addprefix $(POWER_DIR)/,$(addsuffix .saif,$(POWER_RUNS))) \
-	  $(TARGETS_DB) $(SDC_FILES) $(LIB_DIR)/stamp \
+	  $(TARGETS_DB) $(POWER_SPEF) $(SDC_FILES) $(LIB_DIR)/stamp \
 	  --setting "OPENROAD_VERSION=$(OPENROAD_VERSION)" \
 	  --output $(POWER_DIR)/power.log --log $(POWER_DIR)/power.log \
-	  -- env $(call environment,PLATFORM_DIR SDC_FUNC TYPICAL_LIBS) POWER_DB=$(TARGETS_DB) ACTIVITY_DIR=$(POWER_DIR) \
+	  -- env $(call environment,PLATFORM_DIR SDC_FUNC TYPICAL_LIBS POWER_SPEF) POWER_DB=$(TARGETS_DB) ACTIVITY_DIR=$(POWER_DIR) \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/power_ratio.tcl
 	@grep -Ev '$(TOOL_MESSAGES)' $(POWER_DIR)/power.log

@@ -114,6 +114,7 @@ proc repair_by_flavour {margin setup_guard hold_guard report_name} {
         lappend tried $name
         puts $report [format "%s %s: %+.1f ps, %s from %s to %s" $check $endpoint $slack $name \
           [get_property $best ref_name] $best_next]
+        lappend ::flavour_undo $best [get_property $best ref_name]
         replace_cell $best [lindex [get_lib_cells $best_next] 0]
         # the database's own name, whose brackets are escaped
         lappend changes [[sta::sta_to_db_inst $best] getName] $best_next
@@ -196,6 +197,52 @@ if {min($setup_ss, $setup_ff, $hold_ss, $hold_ff) >= 0 && $electrical == 0 && [l
   puts $swap_file "# flavour changes on the rerouted database, written by flow/eco.tcl: none"
   close $swap_file
   exit
+}
+
+# Flavour changes alone. Where no slew or capacitance limit is broken and no port register is out
+# of reach, each miss is first taken by flavour changes on the route stage's own wires, as on the
+# rerouted wires below. These leave every wire in place, so when they mend every miss at both
+# corners the route stage's database passes on with them and no net is routed again; with the
+# short-edge rules the route stage's detailed route of 1.0 took 2.2 hours on run signoff-all-9. Otherwise
+# the changes are undone and the round below runs.
+set ::flavour_undo {}
+if {$electrical == 0 && [llength $late_ports] == 0} {
+  set swaps [repair_by_flavour 4 50 15 $report_dir/flavour_alone.rpt]
+  set slacks [list [sta::worst_slack_scene [sta::find_scene ss] max] \
+    [sta::worst_slack_scene [sta::find_scene ff] max] [sta::worst_slack_scene [sta::find_scene ss] min] \
+    [sta::worst_slack_scene [sta::find_scene ff] min]]
+  if {[tcl::mathfunc::min {*}$slacks] >= 0 && [electrical_violations] == 0} {
+    # the route stage's file, which holds the router's patches that extraction dropped here
+    file copy -force $::env(INPUT_DB) $out_dir/${design}_routed.odb
+    file copy -force $out_dir/eco_before.spef $out_dir/eco_routed.spef
+    set swap_file [open $out_dir/flavour_changes.tcl w]
+    puts $swap_file "# flavour changes on the route stage's wires, written by flow/eco.tcl: instance, new master"
+    foreach {name master} $swaps {
+      puts $swap_file [list $name $master]
+    }
+    close $swap_file
+    report_slack_summary $report_dir/timing_after.rpt
+    report_clock_balance $report_dir/clock_balance_after.rpt
+    set line [format "eco: flavour changes alone, no net routed again: setup %.1f ps at ss, hold %.1f ps at ss and %.1f ps at ff, %d flavour changes, %d slew or capacitance violations" \
+      [expr {[lindex $slacks 0] * 1e12}] [expr {[lindex $slacks 2] * 1e12}] [expr {[lindex $slacks 3] * 1e12}] \
+      [expr {[llength $swaps] / 2}] [electrical_violations]]
+    puts $line
+    puts $summary $line
+    close $summary
+    report_checks -scenes ss -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+      > $report_dir/setup_ss.rpt
+    report_checks -path_delay min -group_path_count 20 > $report_dir/hold.rpt
+    exit
+  }
+  # last change first, each cell back to the master that it had before
+  for {set index [expr {[llength $::flavour_undo] - 2}]} {$index >= 0} {incr index -2} {
+    lassign [lrange $::flavour_undo $index [expr {$index + 1}]] cell master
+    replace_cell $cell [lindex [get_lib_cells $master] 0]
+  }
+  set line [format "eco: flavour changes alone left setup %.1f ps at ss and hold %.1f ps at ff; %d changes undone" \
+    [expr {[lindex $slacks 0] * 1e12}] [expr {[lindex $slacks 3] * 1e12}] [expr {[llength $swaps] / 2}]]
+  puts $line
+  puts $summary $line
 }
 
 # One round: fillers out, repair on the extracted wires, new and resized cells legalized while the

@@ -46,13 +46,21 @@ foreach net [$block getNets] {
     break
   }
 }
+# A routed database is judged on its own stage's extracted wires, from the SPEF that the stage wrote
+# (POWER_SPEF). The extractor run here would fill the database and leave the timer without wires:
+# on a routed probe, every driver stayed unannotated and the power was that of the pins alone.
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  if {![info exists ::env(POWER_SPEF)] || ![file isfile $::env(POWER_SPEF)]} {
+    puts "FAIL power targets: $::env(POWER_DB) is routed and no SPEF of its wires is given (POWER_SPEF)"
+    exit 1
+  }
+  read_spef -corner tt $::env(POWER_SPEF)
+  set parasitics "parasitics from $::env(POWER_SPEF)"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement parasitics"
 }
-puts "database $::env(POWER_DB), [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks,\
-  [expr {$routed ? "extracted" : "placement"}] parasitics"
+puts "database $::env(POWER_DB), [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks, $parasitics"
 
 # supply and temperature of the typical corner
 set handle [open [lindex $::env(TYPICAL_LIBS) 0]]
@@ -84,6 +92,20 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal]} {
       incr outputs
     }
+  }
+}
+
+# Every driven net but a few tie and constant nets must carry its wires.
+if {$routed} {
+  tee -variable annotation_report report_parasitic_annotation
+  if {![regexp {Found (\d+) unannotated drivers} $annotation_report -> unannotated]} {
+    puts "FAIL power targets: no count of unannotated drivers in report_parasitic_annotation"
+    exit 1
+  }
+  puts [format "wires: %d of %d ports and cell outputs without parasitics" $unannotated $outputs]
+  if {$unannotated > 0.005 * $outputs} {
+    puts "FAIL power targets: $unannotated drivers without parasitics (at most 0.5 % of ports and cell outputs)"
+    exit 1
   }
 }
 
