@@ -132,7 +132,8 @@ cts: place
 	@cat $(OUT_DIR)/reports/timing_summary.rpt $(OUT_DIR)/reports/clock_tree.rpt
 
 # With DETAILED_ROUTE_LOCK set, the detailed routes of builds side by side take turns
-# (flow/route_guard.tcl). The lock changes no result, so the guard script is not a stage input.
+# (flow/route_guard.tcl), and so do ECO1's routing rounds, which load every wire of the layout.
+# The lock changes no result, so the guard script is not a stage input.
 DETAILED_ROUTE_LOCK ?=
 route_guard = $(if $(DETAILED_ROUTE_LOCK),DETAILED_ROUTE_LOCK=$(abspath $(DETAILED_ROUTE_LOCK)) GUARDED_SCRIPT=$(1) \
   openroad -exit -no_init -threads $(NUM_CORES) flow/route_guard.tcl,openroad -exit -no_init -threads $(NUM_CORES) $(1))
@@ -338,7 +339,7 @@ eco1: eco1-cone
 	  -- env $(call environment,$(PHYSICAL_VARIABLES) ECO1_ROUNDS) INPUT_DB=$(OUT_DIR)/$(DESIGN)_placed.odb \
 	  PLACED_DEF=$(OUT_DIR)/$(DESIGN)_placed.def CHANGED_NETS=$(OUT_DIR)/changed_nets.txt \
 	  ECO1_ROUTED_DEF=$(OUT_DIR)/eco1_routed_scratch.def ECO1_ADJUSTMENTS=$(OUT_DIR)/eco1_adjustments.txt \
-	  sh flow/eco1_rounds.sh
+	  $(if $(DETAILED_ROUTE_LOCK),flock -x $(abspath $(DETAILED_ROUTE_LOCK))) sh flow/eco1_rounds.sh
 	$(call flavour_recipe,eco1-)
 	@cat $(OUT_DIR)/reports/eco1_summary.rpt
 
@@ -358,17 +359,20 @@ eco1-views: eco1-final
 	$(call views_recipe,eco1-)
 
 # the whole sign-off from a clean checkout: the release 1.x chain (1.0, then ECO1 on its database) at
-# 8 threads, as its databases were made, beside the eight-lane derivative at LANES8_CORES. Their
-# detailed routes (16 and 23 GB at their peaks) run side by side inside the machine's 48 GB; a build
-# that sets DETAILED_ROUTE_LOCK makes them take turns. Once release 1.0's views exist, its checks and
-# sign-off run beside the ECO1 layout, which needs only the 1.0 database. Every part runs even when
-# an earlier one fails, and the target fails on any failure but an own check's miss that
+# 8 threads, as its databases were made, beside the eight-lane derivative at LANES8_CORES. Once
+# release 1.0's views exist, its checks and sign-off run beside the ECO1 layout, which needs only the
+# 1.0 database. The largest sessions are the eight-lane detailed routes (22.7 GB) and ECO1's routing
+# rounds (22.5 GB). Two of them together left the machine 2 GB on run signoff-all-10, so they take
+# turns on SIGNOFF_LOCK, while the 1.0 routes (16 GB) run beside them. Every part runs even when an
+# earlier one fails, and the target fails on any failure but an own check's miss that
 # signoff/pending lists under its key; the command's own verdict OPEN counts as open too.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOCK ?=
 signoff:
 	@mkdir -p build
-	@$(MAKE) -j 2 signoff-release1 lanes8-signoff NUM_CORES=8 SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+	@$(MAKE) -j 2 signoff-release1 lanes8-signoff NUM_CORES=8 SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	  SIGNOFF_LOCK=build/signoff.lock
 
 # release 1.0 and ECO1: every stage from the netlist to GDS and the hand-off views; then, beside the
 # ECO1 chain, the scan shift, reset, crossing and operand-hold simulations, the own target scripts
@@ -381,7 +385,7 @@ signoff-release1:
 	@status=0; \
 	$(MAKE) views NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) -k -j 2 release1-checks eco1-signoff NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
-	  || status=1; \
+	  $(if $(SIGNOFF_LOCK),DETAILED_ROUTE_LOCK=$(SIGNOFF_LOCK)) || status=1; \
 	exit $$status
 
 release1-checks:
@@ -429,6 +433,7 @@ LANES8_OUTLINE := flow/lanes8/outline.tcl
 LANES8_DESIGN := $(LANES8_DIR)/design.json
 LANES8_STAGES := synth floorplan place cts route eco hold final views
 LANES8_MAKE = $(MAKE) BUILD=$(LANES8_FLOW) LANES=8 NUM_CORES=$(LANES8_CORES) HOLD_ALONE=1 RTL_FILES="$(ECO1_RTL)" \
+  $(if $(SIGNOFF_LOCK),DETAILED_ROUTE_LOCK=$(SIGNOFF_LOCK)) \
   BENCH_FILES="$(ECO1_BENCH)" FLOORPLAN_SETTINGS=$(LANES8_OUTLINE) CHECK_NAME=lanes8/ \
   FLOORPLAN_CHECK_ARGS="--limits signoff/$(DESIGN)_lanes8.limits.toml" \
   RESET_SIM_DIR=build/reset_sim/lanes8 OPERAND_HOLD_DIR=build/operand_hold/lanes8 \
