@@ -19,7 +19,11 @@ signoff-all-7, at commit d8d3612, whose routed layouts differ from those of
 the current flow. The sign-off state and what stays open are in `Open
 items`_. The spare cell figures of release 1.1.2, the ECO on the 1.0.2 layout,
 are those of signoff-all-7 (`Release 1.1 (ECO1)`_). Figures that rest on the
-SRAM's typical-only Liberty are marked as estimates.
+SRAM's typical-only Liberty are marked as estimates. The standard-cell power figures of
+signoff-all-7 are of the cell pins alone, without wire capacitance, because
+``make power-targets`` read no wires before commit 02e0966. On the 1.0.2
+layout of run signoff-all-10 wires raised the workload figure from 17.518 to
+20.118 mW.
 
 Abstract
 --------

@@ -100,7 +100,14 @@ M8     \-         55,560 short edges, no gap
 M9     \-         none
 ====== ========== ========================================
 
-RESULTS
+The final GDS of release 1.0.2 in the same run passed ``make gds-rules``
+inside ``make signoff``, with 67,070 V8 cuts and none outside its metals, and
+no gap among 1,217,095 short edges on M1, 537,790 on M2, 341,128 on M3 and
+55,560 on M8. The session that ran signoff-all-9 ended while ECO1 was being
+placed and while the eight-lane ECO stage routed every net again, so 1.1.2 and
+2.0.2 were not judged there (`Sign-off of the layout-rule mends`_).
+
+.. _Sign-off of the layout-rule mends: layout_signoff.rst
 
 What was not checked
 --------------------

@@ -94,6 +94,13 @@ gcd-eol          none     stock gcd, GDS    \-       \-        \-       \-      
 gcd-eol-vip      none     stock gcd, GDS    \-       \-        \-       \-       \-    no gap              `layout_rules.rst`_
 pin-access-1     none     pin access        \-       \-        \-       \-       \-    0 of 171,715 bare   `layout_rules.rst`_
 route-gds-1      15d4e1a  1.0 route, GDS    -8.2     -8.2      -5.3     \-       0     no gap, no cut out  `layout_rules.rst`_
+signoff-all-9    15d4e1a  clean, 1.0.2      +8.3     0.0       +6.3     \-       0     50,362 cells        `layout_rules.rst`_
+signoff-all-9    15d4e1a  ECO1 on 1.0.2     \-       \-        \-       \-       \-    stopped, placement  `layout_rules.rst`_
+signoff-all-9    15d4e1a  2.0.2             \-       \-        \-       \-       \-    stopped, ECO route  `layout_rules.rst`_
+power-probe-1    none     stock gcd, power  \-       \-        \-       \-       \-    no wire annotated   `layout_signoff.rst`_
+signoff-all-10   02e0966  1.0.2, ECO stage  +5.4     \-        +6.3     \-       \-    stopped, sign-off   `layout_signoff.rst`_
+signoff-all-10   02e0966  ECO1 on 1.0.2     +7.2     \-        +6.3     \-       0     stopped, views      `layout_signoff.rst`_
+signoff-all-10   02e0966  2.0.2             \-       \-        \-       \-       \-    stopped, final      `layout_signoff.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -120,6 +127,7 @@ stopped at filler placement before writing its database.
 .. _settings_crossing.rst: settings_crossing.rst
 .. _second_core_reset.rst: second_core_reset.rst
 .. _layout_rules.rst: layout_rules.rst
+.. _layout_signoff.rst: layout_signoff.rst
 .. _place_timing.rst: place_timing.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst
@@ -223,6 +231,13 @@ on the placed 1.0 database of a ``make signoff`` from a clean checkout of
 Route-gds-1 is the route stage's 1.0 database of signoff-all-9, written as
 DEF and streamed by ``scripts/stream_gds.py`` outside the run; its slack is the
 route stage's own, before the ECO stage.
+Signoff-all-9 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a
+clean checkout of 15d4e1a with an empty ``build/``, stopped when its session
+ended; its 1.0.2 row is sign-off's figures. Power-probe-1 is the flow's stock
+``gcd``, routed by the flow's defaults at 4 threads, timed at TT with and
+without its SPEF after ``extract_parasitics``.
+Signoff-all-10 is the same from a clean checkout of 02e0966, stopped when its
+session ended, and its slack is that of the ECO stages' own timing.
 
 The project's own checks of utilization, Vt mix, gating share, port register
 skew, clock slew and idle and partial power on the placed and clock-tree

@@ -17,9 +17,7 @@ four-lane grade it derives from, one query-head every 32 cycles on 198.396 x
 Releases 1.0.2, 1.1.2 and 2.0.2 are the same three levels with the settings
 crossing mended (Eauze-DAS design review, D15): after both resets the core
 takes the reset set first, also when a second core reset comes, with the
-configuration reset, while the first one's settings are on their way. Each is
-laid out anew. The earlier releases 1.0.1, 1.1.1 and 2.0.1 (the design of
-`a88c6fa`) still let the core take a pre-reset set in that case.
+configuration reset, while the first one's settings are on their way.
 
 ![release 2.0.2 layout](runs/release_2_0_2_layout.jpg)
 
@@ -48,81 +46,69 @@ laid out anew. The earlier releases 1.0.1, 1.1.1 and 2.0.1 (the design of
 | Gated flops; SLVT share | 90%; 25% | 94.99%; 0.73% | not built | 95.95%; 0.19% |
 | Standard cells, synthesized / final | about 50,000 | 50,362 / 54,890 | 50,308 / not built | 82,729 / 86,591 |
 
-All figures come from run signoff-all-8: `make signoff NUM_CORES=8
+The table gives run signoff-all-8: `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` from a clean checkout of `4269098` with an empty
-`build/`, the locked folder beside it and an empty HOME. Sign-off's own
-figures are in `runs/signoff.csv`, the own checks' in its logs under
-`build/targets/`. Estimates rest on the SRAM's typical-only Liberty.
-[Settings crossing after a second core reset](runs/second_core_reset.rst)
-records the fix, the clock tree and flow work and these runs.
+`build/`, the locked folder beside it and an empty HOME. Its layouts predate
+the floorplan and routing mends below, and its idle and partial-load shares
+(`make power-targets`) are of the cell pins alone, without wire capacitance.
+Sign-off's own workload power counts the wires. Sign-off's own figures are in
+`runs/signoff.csv`, the own checks' in their logs under `build/targets/`, and
+the activity behind each power figure in `build/targets/*/power/`. Estimates
+rest on the SRAM's typical-only Liberty.
 
 ## Closed and open
 
-Release 1.0.2 is signed off by run signoff-all-9 at `15d4e1a`: `SIGNOFF PASS
-eauze_das: 29 passed`, setup +8.3 ps at SS, hold +6.3 ps at FF, IR drop 0.82%
-(est.), drc 0 markers, and `make gds-rules` on its whole final GDS passed (no
-cut outside its metals, no short-edge gap). Its own checks passed but
-`partial_power` (57.0%, listed); idle drew 14.2%. The table below still gives
-signoff-all-8. Releases 1.1.2 and 2.0.2 are not signed off: their chains of
-signoff-all-9 were still running (ECO1 placement, 2.0's ECO stage). Commit `15d4e1a`
-carries the second-reset mend (the RTL of `83e18dd`), the floorplan that keeps
-the banks' grid halo off the core ring (`aecff57`), the routing rules that
-keep short-edge gaps (a run-time technology LEF with 25 nm end-of-line
-spacing on M1 to M3, and V1 pads inside the pins they land on), the ECO
-stage's second hold pass (`ac6df14`) and ECO1's routing rounds that route a
-held signal net again with the patch net that it meets (`3aece48`,
-`ff2027d`). Run signoff-all-9, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from a clean checkout of `15d4e1a`, lays out all three
-levels with them.
-Its 1.0 route stage ended with no router marker, and that database, streamed
-to GDS outside the run, holds no cut outside its metals and no short-edge gap
-(route-gds-1). With the new rules, detailed routing took 7,948 s at 1.0.
+The design is not signed off. That needs one `make signoff` from a clean
+checkout that gives SIGNOFF PASS at every level with every own check passing,
+and no run of the current flow (`dd0c70e`) has finished yet. Run
+signoff-all-11, from a clean checkout of `dd0c70e`, is building the three
+levels. The last finished layout of each level is:
 
-The table gives the last complete run, signoff-all-8 at `4269098`, whose
-layouts predate those changes. Only 1.0.2 passed the sign-off command there
-(`SIGNOFF PASS eauze_das: 29 passed`); one descriptor per 64 cycles drew 57.0%
-of full-load power against 45%, which four lanes cannot meet, since that is
-half their full rate (`partial_power`, listed). ECO1 left one routing marker
-on M2 after four rounds, so 1.1.2 was not built, and 2.0.2 missed hold by 8.2
-ps at FF from `desc_valid` to `u_intake.desc_ready_reg/D`.
+| Level | Run, commit | Verdict | What the layout carries |
+|---|---|---|---|
+| 1.0.2 | signoff-all-9, `15d4e1a` | `SIGNOFF PASS eauze_das: 29 passed` | every mend; `make gds-rules` passed on its whole GDS; power of pins alone |
+| 1.1.2 | signoff-all-7, `d8d3612` | `SIGNOFF PASS eauze_das_eco1: 30 passed` | the crossing mend; routed with the kit's LEF, short-edge gaps never measured; power of pins alone |
+| 2.0.2 | signoff-all-8, `4269098` | FAIL, hold -8.2 ps at FF | the crossing mend; 16 V8 cuts outside the M8 ring; short-edge gaps never measured; power of pins alone |
 
-Whole-die rules of the delivered releases. Releases 2.0 (`291098e`) and 2.0.1
-(`a88c6fa`), like signoff-all-8's 2.0.2, carry 16 V8 cuts that stick out of
-the M8 core ring, at x = 62.671 um, y = 2.84 to 3.64 um and 141.08 to 141.88
-um (the kit's V8.AUX.1): their floorplan scripts equal those of `ecc55a1`,
-whose eight-lane floorplan holds them, and no later stage draws on M8 or M9.
-The floorplan of releases 1.0, 1.1, 1.0.1 and 1.1.1 holds no cut outside its
-metals. No delivered release was measured for short-edge gaps. The flow's
-stock `gcd`, routed with the kit's LEF, had 82 on M1 and 8 on M3, so the
-releases routed with that LEF probably carry them too
-([Cuts and short-edge gaps over the whole die](runs/layout_rules.rst)).
-Sign-off's DRC passed on all of them, because it samples 10 um windows of a
-die this large and its deck flags a short edge only against another short
-edge. `make gds-rules` now judges both rules over each level's whole GDS, and
-the fault of the command stays listed (`gds_rules`).
-
-The RTL of `83e18dd` mends the second-reset case: a core without settings
+The three x.2 releases carry the RTL of `83e18dd`: a core without settings
 loads only a request that its synchronizer raises 15 `clk_core` cycles or more
 after its reset ended, so it takes no set from before a configuration reset
 that follows its own within 8 ns, whatever core resets came before. The
-crossing testbench's `second_core_reset` fails on the RTL of `a88c6fa` (108 of
-108 runs) and passes on the new RTL, and the faults check catches the wait
-taken out at 1.x and at eight lanes
-([Settings crossing after a second core reset](runs/second_core_reset.rst)).
-The earlier releases 1.0 (`1e16a19`), 1.1 (`a786530`) and 2.0 carry the
-crossing fault of D15 after both resets, and 1.0.1, 1.1.1 and 2.0.1 (the
-design of `a88c6fa`, which signoff-all-5 and lanes8-run-6 signed off) the case
-of a second core reset.
+crossing testbench's `second_core_reset` fails on the RTL before it and
+passes on it ([Settings crossing after a second core reset](runs/second_core_reset.rst)).
+The earlier releases 1.0 (`1e16a19`), 1.1 (`a786530`) and 2.0 (`291098e`)
+carry the crossing fault after both resets (Eauze-DAS design review, D15), and
+1.0.1, 1.1.1 and 2.0.1 (`a88c6fa`) the case of a second core reset.
+
+The flow of `15d4e1a` and later keeps the banks' grid halo off the M8 core
+ring and routes with a run-time technology LEF (25 nm end-of-line spacing on
+M1 to M3, V1 pads inside the pins), so that no V8 cut stands outside M8 and
+M9 and no short-edge gap is drawn. Releases 2.0 and 2.0.1 carry 16 V8 cuts
+outside the M8 ring (x = 62.671 um, y = 2.84 to 3.64 um and 141.08 to 141.88
+um, the kit's V8.AUX.1). No release before `15d4e1a` was measured for
+short-edge gaps, and the flow's stock `gcd`, routed with the kit's LEF, had 82
+on M1 and 8 on M3 ([Cuts and short-edge gaps over the whole die](runs/layout_rules.rst)).
+Sign-off's DRC passed on all of them, because it samples 10 um windows of a
+die this large and its deck flags a short edge only against another short
+edge. `make signoff` therefore fails a level whose whole final GDS breaks
+either rule (`make gds-rules-step`).
+
+`make power-targets` reads each level's final SPEF from `02e0966` on. Every
+figure of that script from an earlier run, the table's idle and partial-load
+shares and the integration notes' standard-cell power included, is of the cell
+pins alone. On the 1.0.2 layout of run
+signoff-all-10 wires raised the standard cells' workload power from 17.518 to
+20.118 mW ([Sign-off of the layout-rule mends](runs/layout_signoff.rst)).
 
 Open:
-- Sign-off of 1.0.2, 1.1.2 and 2.0.2 from run signoff-all-9.
-- `partial_power` at 1.x (listed).
+- Sign-off of 1.0.2, 1.1.2 and 2.0.2 in one run (signoff-all-11 is running).
+- `partial_power` at 1.x (listed): one descriptor per 64 cycles is half the
+  four-lane full rate, against a target of 45% of full-load power.
 - `gds_rules`: sign-off's DRC samples windows and misses short-edge gaps
   against long edges; `make gds-rules` stands in.
 - The 1.x flow loads both corners in one session, and sign-off one, so their
   setup figures differ by a few ps.
-- CI takes longer than its 20-minute aim (1,230 s at `7f692f4` on landing,
-  1,812 s on an idle machine at `a6f3da5`).
+- CI takes longer than its 20-minute aim (1,259 s on the last landing).
 - Flat timing of a top and a top power grid against the abstract are not run.
 - ECO1's routed database is not reproducible byte for byte: `flow/eco1.tcl`
   sorts the nets to route by object handle, so their wires are replayed in
@@ -148,8 +134,10 @@ spacing on M1 to M3 (`scripts/tech_lef.py`), which every stage reads.
 - `make signoff` builds all three levels through GDS and views, runs the own
   checks and the sign-off command at each (`SIGNOFF_ARGS=--record` writes
   `runs/signoff.csv`). The 1.x chain runs at 8 threads beside 2.0 at 7, and
-  only their detailed routes take turns. It fails on any failure but a miss
-  that `signoff/pending` lists, which it prints as open.
+  once 1.0's views exist its checks run beside the ECO1 layout. It fails on
+  any failure but a miss that `signoff/pending` lists, which it prints as
+  open. A level whose final GDS breaks a whole-die rule fails
+  (`make gds-rules-step`).
 - Each level also builds alone: `make views` (1.0, `build/flow/`), `make
   eco1-views` (1.1, `build/eco1/`, on a 1.0 database) and `make lanes8-views`
   (2.0, `build/lanes8/flow/`); `make signoff-release1`, `eco1-signoff` and
@@ -158,9 +146,11 @@ spacing on M1 to M3 (`scripts/tech_lef.py`), which every stage reads.
   `scan-sim`, `reset-sim`, `cdc-sim`, `operand-hold` and `gds-rules`. The
   last judges each level's whole final GDS for V1 to V8 cuts outside their
   metals and for short-edge gaps (`scripts/check_gds_rules.py`), which
-  sign-off's sampled DRC windows can miss; `make gds-rules-test` runs it on
+  sign-off's sampled DRC windows can miss. `make gds-rules-test` runs it on
   three small layouts that `tests/gds_rules/run_tests.py` writes, one clean
-  and two with faults.
+  and two with faults, and runs `make gds-rules-step` on a whole-level layout
+  with and without a short-edge gap. `make power-targets` on a routed level
+  reads its final stage's SPEF.
 
 A stage runs again only when the content of its inputs or its settings
 changes, and the thread count is one of them. CI passed at `4269098` in
