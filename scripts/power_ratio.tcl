@@ -95,14 +95,44 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every driven net but a few tie and constant nets must carry its wires.
+# Every driven net but a few tie and constant nets must carry its wires. An output that drives no
+# load (a spare cell's) has no wire to annotate and draws no switching power, so it is left out.
 if {$routed} {
-  tee -variable annotation_report report_parasitic_annotation
-  if {![regexp {Found (\d+) unannotated drivers} $annotation_report -> unannotated]} {
-    puts "FAIL power targets: no count of unannotated drivers in report_parasitic_annotation"
+  tee -quiet -variable annotation_report {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found \d+ partially unannotated drivers} \
+    $annotation_report -> listed names]} {
+    puts "FAIL power targets: no list of unannotated drivers in report_parasitic_annotation"
     exit 1
   }
-  puts [format "wires: %d of %d ports and cell outputs without parasitics" $unannotated $outputs]
+  set names [regexp -all -inline {\S+} $names]
+  if {[llength $names] != $listed} {
+    puts "FAIL power targets: report_parasitic_annotation counts $listed unannotated drivers and lists [llength $names]"
+    exit 1
+  }
+  set unannotated 0
+  set unloaded 0
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    set bterm [$block findBTerm [string map {\\ {}} $name]]
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+      set pins_on_net [expr {[llength $net] == 0 ? 0 \
+        : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    } elseif {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+      set pins_on_net [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    } else {
+      puts "FAIL power targets: unannotated driver $name is neither one port nor one cell pin"
+      exit 1
+    }
+    if {$pins_on_net < 2} {
+      incr unloaded
+    } else {
+      incr unannotated
+    }
+  }
+  puts [format "wires: %d of %d ports and cell outputs without parasitics, and %d more that drive no load" \
+    $unannotated $outputs $unloaded]
   if {$unannotated > 0.005 * $outputs} {
     puts "FAIL power targets: $unannotated drivers without parasitics (at most 0.5 % of ports and cell outputs)"
     exit 1
