@@ -10,20 +10,11 @@ block works in the Eauze-DAS specification. Release 2.0.2, the eight-lane
 derivative, is covered in its own section (`Release 2.0.2 (eight lanes)`_).
 
 Release 1.0.2 is release 1.0 with the settings crossing mended, also for a
-second core reset (the Eauze-DAS design review, item D15). Every table of
-figures names the run that measured it, and both runs are ``make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout with an empty
-``build/``. The outline, pins and power grid of each level come from run
-signoff-all-9, at commit 15d4e1a. The other figures are those of run
-signoff-all-7, at commit d8d3612, whose routed layouts differ from those of
-the current flow. The sign-off state and what stays open are in `Open
-items`_. The spare cell figures of release 1.1.2, the ECO on the 1.0.2 layout,
-are those of signoff-all-7 (`Release 1.1 (ECO1)`_). Figures that rest on the
-SRAM's typical-only Liberty are marked as estimates. The standard-cell power figures of
-signoff-all-7 are of the cell pins alone, without wire capacitance, because
-``make power-targets`` read no wires before commit 02e0966. On the 1.0.2
-layout of run signoff-all-10 wires raised the workload figure from 17.518 to
-20.118 mW.
+second core reset (the Eauze-DAS design review, item D15). Every figure comes
+from run signoff-all-11, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
+from a clean checkout of commit dd0c70e with an empty ``build/``, resumed at
+ecae8ab for the power targets, and each table names it. The sign-off state and what stays open are in `Open items`_.
+Figures that rest on the SRAM's typical-only Liberty are marked as estimates.
 
 Abstract
 --------
@@ -37,8 +28,8 @@ The macro's origin is its lower left corner.
 =========== ============ ============ ============ =============
 Outline     Width        Height       Area         Run
 =========== ============ ============ ============ =============
-Die         198.396 um   127.440 um   25,283.6 um2 signoff-all-9
-Core        189.756 um   118.800 um   22,543.0 um2 signoff-all-9
+Die         198.396 um   127.440 um   25,283.6 um2 signoff-all-11
+Core        189.756 um   118.800 um   22,543.0 um2 signoff-all-11
 =========== ============ ============ ============ =============
 
 Pins
@@ -71,7 +62,7 @@ From north to south the west edge carries the current-map offsets
 pins sit above the current-map banks. The pins of scan chain 15, the
 ``clk_cfg`` chain, sit beside the register port. The other chains alternate
 input and output from chain 0 eastward. The outline, counts and positions
-were read from the floorplan and routed databases of run signoff-all-9
+were read from the floorplan and routed databases of run signoff-all-11
 (``build/flow/floorplan/`` and ``build/flow/route/``). The supply pins ``VDD``
 and ``VSS`` have 72 shapes each on M9 (`Power grid`_).
 
@@ -88,20 +79,20 @@ must be planned for it. The supply via stacks pass through M2 to M8.
 Layer Use inside the block                           Signal wire  In the LEF
 ===== ============================================== ============ ================
 M1    cell rails, cell pins                          0 um         obstructed
-M2    signals                                        95,771 um    obstructed
-M3    signals                                        93,987 um    obstructed
-M4    signals, SRAM pins and supply stripes, west    38,515 um    obstructed, pins
+M2    signals                                        95,617 um    obstructed
+M3    signals                                        93,047 um    obstructed
+M4    signals, SRAM pins and supply stripes, west    39,413 um    obstructed, pins
       and east pins
-M5    signals, north and south pins                  15,791 um    obstructed, pins
-M6    signals                                        28,008 um    obstructed
-M7    signals                                        149 um       obstructed
+M5    signals, north and south pins                  16,409 um    obstructed, pins
+M6    signals                                        28,565 um    obstructed
+M7    signals                                        191 um       obstructed
 M8    core ring (north and south sides), via pads    0 um         obstructed
 M9    supply straps, core ring (east and west        0 um         obstructed, pins
       sides)
 Pad   not used                                       0 um         free
 ===== ============================================== ============ ================
 
-The wire lengths are sign-off's routing figures of run signoff-all-7.
+The wire lengths are sign-off's routing figures of run signoff-all-11.
 
 Power grid
 ~~~~~~~~~~
@@ -116,22 +107,22 @@ ring sides on M9 are the supply pins.
 ======================== =============== ================ ======================= =============
 Shape                    Width           Pitch, each net  Position (um)           Run
 ======================== =============== ================ ======================= =============
-M9 straps, VSS           0.60 um         2.70 um, 70      left edges x 5.37 to    signoff-all-9
+M9 straps, VSS           0.60 um         2.70 um, 70      left edges x 5.37 to    signoff-all-11
                                                           191.67, y 1.30 to
                                                           126.14
-M9 straps, VDD           0.60 um         2.70 um, 70      left edges x 6.72 to    signoff-all-9
+M9 straps, VDD           0.60 um         2.70 um, 70      left edges x 6.72 to    signoff-all-11
                                                           193.02, y 1.30 to
                                                           126.14
-M9 ring, VDD             0.96 um         \-               x 1.30 and 196.136      signoff-all-9
-M9 ring, VSS             0.96 um         \-               x 2.76 and 194.676      signoff-all-9
-M8 ring, VDD             0.96 um         \-               y 1.30 and 125.18       signoff-all-9
-M8 ring, VSS             0.96 um         \-               y 2.76 and 123.72       signoff-all-9
+M9 ring, VDD             0.96 um         \-               x 1.30 and 196.136      signoff-all-11
+M9 ring, VSS             0.96 um         \-               x 2.76 and 194.676      signoff-all-11
+M8 ring, VDD             0.96 um         \-               y 1.30 and 125.18       signoff-all-11
+M8 ring, VSS             0.96 um         \-               y 2.76 and 123.72       signoff-all-11
 ======================== =============== ================ ======================= =============
 
 VSS and VDD straps alternate, 1.35 um apart from center to center. The 70
 straps and 2 ring sides of each net make its 72 pin shapes. Every ring side is
 one unbroken shape, on M8 also where it passes the bank rows. The shapes were
-read from the floorplan and routed databases of run signoff-all-9.
+read from the floorplan and routed databases of run signoff-all-11.
 
 The top feeds the block from above. Its own M8 and M9 grid must stop at the
 edge of each copy, because both layers are obstructed over the die. Its Pad
@@ -155,9 +146,9 @@ left.
 Figure                          VDD               VSS               Run
 =============================== ================= ================= =============
 Limit, both levels together     3%                3%
-Block's own drop (estimate)     0.64% (4.47 mV)   0.82% (5.72 mV)   signoff-all-7
-Left for the top                2.36%             2.18%             signoff-all-7
-Power in the analysis           64.8 mW           64.8 mW           signoff-all-7
+Block's own drop (estimate)     0.59% (4.13 mV)   0.82% (5.74 mV)   signoff-all-11
+Left for the top                2.41%             2.18%             signoff-all-11
+Power in the analysis           64.6 mW           64.6 mW           signoff-all-11
 =============================== ================= ================= =============
 
 The analysis ran at TT (0.70 V) with sign-off's own workload, and the power
@@ -186,34 +177,33 @@ its limit is wider.
 Clock       Corner Mode  Mean      Earliest to     Skew     Port registers, worst Run
                          insertion latest                   from mean (limit)
 =========== ====== ===== ========= =============== ======== ===================== =============
-clk_core    SS     func  376.7 ps  352.1 to 405.9  53.8 ps  23.7 ps (47.2)        signoff-all-7
-clk_core    TT     func  280.8 ps  262.7 to 300.3  37.6 ps  18.0 ps (47.2)        signoff-all-7
-clk_core    FF     func  227.9 ps  212.0 to 246.9  34.9 ps  18.8 ps (47.2)        signoff-all-7
-clk_core    SS     shift 376.7 ps  352.1 to 405.9  53.8 ps  23.7 ps (500)         signoff-all-7
-clk_core    TT     shift 280.8 ps  262.7 to 300.3  37.6 ps  18.0 ps (500)         signoff-all-7
-clk_core    FF     shift 227.9 ps  212.0 to 246.9  34.9 ps  18.8 ps (500)         signoff-all-7
-clk_cfg     SS     func  135.8 ps  129.8 to 144.0  14.2 ps  5.8 ps (200)          signoff-all-7
-clk_cfg     TT     func  101.4 ps  97.5 to 107.0   9.5 ps   3.8 ps (200)          signoff-all-7
-clk_cfg     FF     func  82.3 ps   78.8 to 86.6    7.8 ps   2.9 ps (200)          signoff-all-7
-clk_cfg     SS     shift 135.8 ps  129.8 to 144.0  14.2 ps  5.8 ps (500)          signoff-all-7
-clk_cfg     TT     shift 101.4 ps  97.5 to 107.0   9.5 ps   3.8 ps (500)          signoff-all-7
-clk_cfg     FF     shift 82.3 ps   78.8 to 86.6    7.8 ps   2.9 ps (500)          signoff-all-7
+clk_core    SS     func  376.5 ps  352.1 to 403.8  51.7 ps  24.2 ps (47.2)        signoff-all-11
+clk_core    TT     func  280.8 ps  263.0 to 302.6  39.6 ps  21.8 ps (47.2)        signoff-all-11
+clk_core    FF     func  228.0 ps  211.8 to 251.8  40.0 ps  23.8 ps (47.2)        signoff-all-11
+clk_core    SS     shift 376.5 ps  352.1 to 403.8  51.7 ps  24.2 ps (500)         signoff-all-11
+clk_core    TT     shift 280.8 ps  263.0 to 302.6  39.6 ps  21.8 ps (500)         signoff-all-11
+clk_core    FF     shift 228.0 ps  211.8 to 251.8  40.0 ps  23.8 ps (500)         signoff-all-11
+clk_cfg     SS     func  136.9 ps  130.2 to 145.4  15.2 ps  6.6 ps (200)          signoff-all-11
+clk_cfg     TT     func  102.4 ps  97.8 to 108.3   10.5 ps  4.5 ps (200)          signoff-all-11
+clk_cfg     FF     func  83.3 ps   79.2 to 87.9    8.7 ps   3.6 ps (200)          signoff-all-11
+clk_cfg     SS     shift 136.9 ps  130.2 to 145.4  15.2 ps  6.6 ps (500)          signoff-all-11
+clk_cfg     TT     shift 102.4 ps  97.8 to 108.3   10.5 ps  4.5 ps (500)          signoff-all-11
+clk_cfg     FF     shift 83.3 ps   79.2 to 87.9    8.7 ps   3.6 ps (500)          signoff-all-11
 =========== ====== ===== ========= =============== ======== ===================== =============
 
 The figures are those of ``make clock-targets CLOCK_TARGETS_STAGE=final`` on
-the final database of run signoff-all-7, over 4,918 ``clk_core`` and 307
+the final database of run signoff-all-11, over 4,918 ``clk_core`` and 307
 ``clk_cfg`` registers. The worst port register of ``clk_core`` belongs to the
-result port at every corner, but it is a different one at each:
-``u_fuse.g_entry[2].g_chunk[1].chunk_entry[1]`` at SS,
-``u_fuse.g_entry[1].g_chunk[0].chunk_entry[12]`` at TT and
-``u_fuse.read_select[20]`` at FF. Sign-off's own port skew check found the
-same registers at the same 23.7, 18.0 and 18.8 ps. The eight SRAM clock pins
-are left out of these figures. Their branches run from the clock root through
-delay chains matched, at FF, to the registers that feed each bank.
+result port at every corner:
+``u_fuse.g_entry[0].g_chunk[1].chunk_entry[33]`` at SS and
+``u_fuse.read_select[29]`` at TT and FF. Sign-off's own port skew check found
+the same registers at the same 24.2, 21.8 and 23.8 ps. The eight SRAM clock
+pins are left out of these figures. Their branches run from the clock root
+through delay chains matched, at FF, to the registers that feed each bank.
 
 Because the block's port budgets count from the mean arrival, the top must
 clock the registers that talk to a copy as if they sat at that mean. At SS, for
-example, the top's ``clk_core`` must reach the block's pin 376.7 ps before
+example, the top's ``clk_core`` must reach the block's pin 376.5 ps before
 those registers. The Liberty views give the tree's earliest and latest arrival
 as the clock pin's minimum and maximum clock tree path. The two clocks are
 asynchronous in functional mode, and every crossing between them is handled
@@ -225,9 +215,9 @@ Port budgets
 The block was closed to these delays outside it, each counted from the mean
 arrival of the port's clock at the block's registers. That reference is
 measured on the layout, and the hand-off SDC writes it out as the clock pin of
-one register near the mean (``u_win_hist.bank_address[29]`` for ``clk_core``
-and ``u_regs.settings[53]`` for ``clk_cfg`` in the functional view of run
-signoff-all-7). Every minimum delay is 0, so inputs may change from the mean
+one register near the mean (``u_router_cur.step_x[11]`` for ``clk_core``
+and ``u_regs.settings[97]`` for ``clk_cfg`` in the functional view of run
+signoff-all-11). Every minimum delay is 0, so inputs may change from the mean
 arrival onward, and the block's outputs hold their value at least until then.
 
 =================== ====================================== ======== ========= =========
@@ -328,14 +318,14 @@ chain with an odd number of flops returns its ``scan_in`` bits inverted.
 Chains                              Clock    Flops  Polarity   Shift time   Run
                                              each              at 100 MHz
 =================================== ======== ====== ========== ============ =============
-0, 3, 7, 11                         clk_core 327    inverted   3.27 us      signoff-all-7
-1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14 clk_core 328    true       3.28 us      signoff-all-7
-15                                  clk_cfg  305    inverted   3.05 us      signoff-all-7
+0, 3, 7, 11                         clk_core 327    inverted   3.27 us      signoff-all-11
+1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14 clk_core 328    true       3.28 us      signoff-all-11
+15                                  clk_cfg  305    inverted   3.05 us      signoff-all-11
 =================================== ======== ====== ========== ============ =============
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those of
 ``make scan-sim SCAN_SIM_STAGE=final``, which shifted every chain of the final
-netlist of run signoff-all-7 and passed with the SRAMs unchanged. A full load
+netlist of run signoff-all-11 and passed with the SRAMs unchanged. A full load
 takes 328 shift cycles. The four reset synchronizer flops are in no chain,
 because they have an asynchronous reset and no scan twin.
 
@@ -356,33 +346,34 @@ Power
 -----
 
 The figures are the power of one copy at the typical corner (TT, 0.70 V,
-25 C) with extracted wires, from the bench's three runs on the final netlist
-of run signoff-all-7 (``make power-targets TARGETS_STAGE=final``), as described
-in the run record Power at idle, partial and full load. Every SRAM figure
-rests on the SRAM's typical-only Liberty, which charges each bank on every
-clock edge, and is an estimate.
+25 C), from the bench's three runs on the final netlist of run signoff-all-11
+(``make power-targets TARGETS_STAGE=final``), as described in the run record
+Power at idle, partial and full load. The wires are the final stage's SPEF,
+which annotates every driver but 57 of 56,104 (ties and constants). Every
+SRAM figure rests on the SRAM's typical-only Liberty, which charges each bank
+on every clock edge, and is an estimate.
 
-============= ========= ============= ============ ============= =============== =============
+============= ========= ============= ============ ============= =============== ==============
 Load          Bench run Standard      Of full load SRAMs         Copy total      Run
                         cells                      (estimate)    (estimate)
-============= ========= ============= ============ ============= =============== =============
-full load     workload  17.68 mW      100%         23.89 mW      41.58 mW        signoff-all-7
-idle          idle      2.66 mW       15.01%       23.85 mW      26.51 mW        signoff-all-7
-partial load  sparse    10.15 mW      57.4%        23.87 mW      34.02 mW        signoff-all-7
-============= ========= ============= ============ ============= =============== =============
+============= ========= ============= ============ ============= =============== ==============
+full load     workload  20.12 mW      100%         23.89 mW      44.01 mW        signoff-all-11
+idle          idle      2.76 mW       13.7%        23.85 mW      26.61 mW        signoff-all-11
+partial load  sparse    11.41 mW      56.7%        23.87 mW      35.28 mW        signoff-all-11
+============= ========= ============= ============ ============= =============== ==============
 
 Full load is one query-head every 32 cycles, and partial load one descriptor
-every 64 cycles. At idle the standard cells draw 2.655 mW of the 17.684 mW at
-full load, or 15.01%, which misses the specification's limit of at most 15%.
-Most of it is clock power. The tree's mean insertion rose in this layout, so
-the matched delay chains on the bank clock branches grew from 37 to 62 cells,
-and the clock group of the idle figure draws 1.893 mW against 1.627 mW in
-release 1.0.1. Partial load, at 57.4%, misses its limit of 45% as before
-(`Open items`_).
+every 64 cycles. At idle the standard cells draw 2.762 mW, 2.002 mW of it in
+the clock tree, which meets the limit of 15%. Partial load misses its limit
+of 45% (`Open items`_). The activity of each run is written to
+``build/targets/final/power/`` as ``RUN.saif``, the measurement window alone
+(the workload from 2,188 to 10,006 ns, idle from 185 to 3,957 ns and sparse
+from 2,135 to 6,420 ns), with the dumps at both ends of the window beside it.
 
-Four copies at full load draw about 166 mW at TT (estimate). For the top's
-IR-drop analysis sign-off takes each copy at its own run's power, 64.8 mW in
-signoff-all-7, which includes 3 mW for each bank on top of the SRAM Liberty.
+Four copies at full load draw about 176 mW at TT (estimate). For the top's
+IR-drop analysis sign-off takes each copy at its own run's power, 64.6 mW in
+signoff-all-11 on its run ``workload`` (seed 1), which includes 3 mW for each
+bank on top of the SRAM Liberty (48.1 mW for the eight, estimate).
 
 Hand-off views
 --------------
@@ -414,7 +405,7 @@ constraints are the functional SDC less ``set_driving_cell``, which would
 otherwise be counted into every arc of the clock port, and they are kept beside
 it as ``eauze_das_CORNER.model.sdc``. The SPEF comes from one extraction with
 the kit's rules and serves every corner. The views that these notes describe
-are those that run signoff-all-7 wrote to ``build/flow/views/``.
+are those that run signoff-all-11 wrote to ``build/flow/views/``.
 
 The kit has no GDS for ``fakeram_256x64``, so the eight banks are empty cells
 in the block's GDS, and the top's stream-out must allow that cell to stay
@@ -436,7 +427,7 @@ the 1.0.2 layout: OOW_COUNT no longer counts points whose weight is 0 (the
 Eauze-DAS interface, Out-of-window counter). Ports, pins, outline, the place of
 every 1.0.2 cell and the clock tree are those of release 1.0.2, so a top built
 on the 1.0.2 views takes the 1.1.2 views in their place without other changes.
-Two gates were added in front of the two ``outside`` flops, and 81 spare groups
+Two gates were added in front of the two ``outside`` flops, and 80 spare groups
 were kept for the next change. Only the nets whose pins changed were routed
 again, and every other wire is the 1.0.2 wire (``runs/eco1.rst``).
 
@@ -488,30 +479,30 @@ A group's nine cells stand side by side in one row, on free sites that no
 reached on M2. Such stretches lie where the 1.0.2 cells are sparse, so every
 group sits level with one of the two rows of banks, beside the core's edges and
 the banks. None lies between y 46.32 and 81.12 um, the height of the dense
-band between the rows, although ``spare_79`` stands in the cell row that
-crosses the band's north edge, at the foot of the channel between the last
-two current-map banks. Over the standard-cell area, taken as every site of the
-placement rows, the nearest group is 11 um away at the median and at most
-49 um (Manhattan). The farthest point lies east of the banks at the height of
-the band (x 156, y 63 um). Inside the band itself a point is at most 36 um from
-a group, at x 99 um, where the two middle banks of each row abut and no channel
-opens, so a change in the band must route that far.
+band between the rows, and eleven stand at its edges, at the mouths of the
+channels between the banks. Over the standard-cell area, taken as every site
+of the placement rows, the nearest group is 12.9 um away at the median and at
+most 52.2 um (Manhattan). The farthest point lies east of the banks at the
+height of the band (x 156, y 65 um). Inside the band itself a point is at most
+40 um from a group (x 143, y 65 um), so a change in the band must route that
+far.
 
-======================================================== ====== =============
+======================================================== ====== ==============
 Region                                                   Groups Run
-======================================================== ====== =============
-West of the banks (x below 55 um)                        30     signoff-all-7
-East of the banks (x above 143.5 um)                     24     signoff-all-7
-Channels between the banks, north and south rows         27     signoff-all-7
-Band between the two rows of banks (y 46.32 to 81.12 um) 0      signoff-all-7
-======================================================== ====== =============
+======================================================== ====== ==============
+West of the banks (x below 55 um)                        32     signoff-all-11
+East of the banks (x above 143.5 um)                     24     signoff-all-11
+Channels between the banks, north and south rows         24     signoff-all-11
+Band between the two rows of banks (y 46.32 to 81.12 um) 0      signoff-all-11
+======================================================== ====== ==============
 
 ``build/eco1/flow/eco/eco1_markers.txt`` gives every spare cell's box, from
-which the table above is counted by each group's tie cell. All 81 groups placed
-were kept. The router's check on the patched database found one marker, a
-corner spacing on M3 at (71.66, 52.12 um) on a patch net, so the ECO's 87 nets
-were routed again with a keep-out on M3 over the marker, and the second check
-found none.
+which the table above is counted by each group's tie cell. The distances were
+sampled every 0.54 um along the rows of the 1.0.2 floorplan. Of the 81 groups
+placed, 80 were kept. The router's check on the patched database found a
+corner spacing marker on M3 at (69.53, 57.52 um) between a patch net and
+``net3924``, so ``spare_51`` was taken out and the ECO's 87 nets were routed
+again with ``net3924``, and the second check found none.
 
 Release 2.0.2 (eight lanes)
 ---------------------------
@@ -526,14 +517,9 @@ the top it is a new macro (`Changes for the top`_). ``make lanes8-views``
 builds it under ``build/lanes8/flow/`` at 7 threads (``LANES8_CORES``) from
 the release 1.1.2 copy of the sources with ``EAUZE_DAS_LANES`` defined as 8.
 
-The outline and pins below come from run signoff-all-9. The other figures of
-this section come from run signoff-all-7, the run of release 1.x, which built
-every stage of this level as well. That run's own checks at eight lanes
-all passed, but the sign-off command ended with ``SIGNOFF FAIL
-eauze_das_lanes8 (not signed off): 28 passed; failed: slack; not applicable:
-frozen, antenna, rebuilt, levels, record``. One setup path at SS misses by
-9.04 ps (`Timing at the descriptor port`_), so release 2.0.2 is not signed
-off. The run used ``--record``, not the release bars.
+Its figures come from run signoff-all-11, which ended with ``SIGNOFF PASS
+eauze_das_lanes8: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+record``, and every own check of the level passed.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -545,8 +531,8 @@ and each edge keeps its 1.x order, spread over the longer edge.
 =========== ============ ============ ============ ================
 Outline     Width        Height       Area         Run
 =========== ============ ============ ============ ================
-Die         226.152 um   144.720 um   32,728.7 um2 signoff-all-9
-Core        217.512 um   136.080 um   29,599.0 um2 signoff-all-9
+Die         226.152 um   144.720 um   32,728.7 um2 signoff-all-11
+Core        217.512 um   136.080 um   29,599.0 um2 signoff-all-11
 =========== ============ ============ ============ ================
 
 ====== ===== ==== =============================================================== ===================
@@ -561,9 +547,8 @@ south  M5    4    ``test_mode``, ``rst_core_n``, ``clk_core``, ``scan_en``      
 south  M5    30   ``scan_in[14:0]``, ``scan_out[14:0]``                           x 135.372 to 220.380
 ====== ===== ==== =============================================================== ===================
 
-The outline, counts and positions were read from the floorplan and clock tree
-databases of run signoff-all-9 (``build/lanes8/flow/floorplan/`` and
-``build/lanes8/flow/cts/``), and the core starts at (4.32, 4.32) um. The fill
+The outline, counts and positions were read from the floorplan database of
+run signoff-all-11 (``build/lanes8/flow/floorplan/``), and the core starts at (4.32, 4.32) um. The fill
 pins sit over the current-map banks (x 44.33 to 132.81 um), and
 ``desc_valid`` is at y 81.372 um. ``VDD`` and ``VSS`` have 82 shapes each on M9, 80 straps of
 0.60 um at 2.70 um for each net and two ring sides (`Power grid`_), and M1 to
@@ -579,12 +564,12 @@ and the port register limit is 5% of the period in func and 500 ps in shift.
 Clock       Corner Mean      Earliest to     Skew     Port registers, worst Run
                    insertion latest                   from mean (limit)
 =========== ====== ========= =============== ======== ===================== ================
-clk_core    SS     358.6 ps  328.5 to 382.6  54.1 ps  16.9 ps (47.2 / 500)  signoff-all-7
-clk_core    TT     266.8 ps  248.5 to 286.3  37.8 ps  19.6 ps (47.2 / 500)  signoff-all-7
-clk_core    FF     216.4 ps  204.3 to 240.4  36.1 ps  24.0 ps (47.2 / 500)  signoff-all-7
-clk_cfg     SS     134.4 ps  129.4 to 141.7  12.3 ps  4.9 ps (200 / 500)    signoff-all-7
-clk_cfg     TT     100.4 ps  96.9 to 105.1   8.2 ps   2.9 ps (200 / 500)    signoff-all-7
-clk_cfg     FF     81.3 ps   77.7 to 84.9    7.2 ps   2.0 ps (200 / 500)    signoff-all-7
+clk_core    SS     359.3 ps  328.9 to 382.5  53.6 ps  16.5 ps (47.2 / 500)  signoff-all-11
+clk_core    TT     267.3 ps  248.6 to 284.4  35.8 ps  15.8 ps (47.2 / 500)  signoff-all-11
+clk_core    FF     216.9 ps  204.8 to 237.4  32.6 ps  20.1 ps (47.2 / 500)  signoff-all-11
+clk_cfg     SS     134.9 ps  129.7 to 143.2  13.5 ps  5.0 ps (200 / 500)    signoff-all-11
+clk_cfg     TT     100.8 ps  97.0 to 106.5   9.5 ps   3.0 ps (200 / 500)    signoff-all-11
+clk_cfg     FF     81.8 ps   77.8 to 86.3    8.5 ps   2.1 ps (200 / 500)    signoff-all-11
 =========== ====== ========= =============== ======== ===================== ================
 
 The insertion delays are those of ``make clock-targets`` in both modes
@@ -592,76 +577,53 @@ The insertion delays are those of ``make clock-targets`` in both modes
 register column is sign-off's port skew check, whose worst ``clk_core``
 register is ``u_fill.write_data[8]`` (fill port) at SS and
 ``u_intake.reserved[3]`` (result port) at TT and FF. The top's ``clk_core``
-must reach the block's pin 358.6 ps at SS before the registers that talk to a
-copy, 18.1 ps later than for release 1.x.
+must reach the block's pin 359.3 ps at SS before the registers that talk to a
+copy, 17.2 ps later than for release 1.x.
 
 Port slack
 ~~~~~~~~~~
 
-Every interface but the descriptor port meets the budgets of `Port budgets`_.
-The functional view takes the mean arrival at the clock pin of
-``u_router_hist.lane_weight_x_even[21]`` (``clk_core``) and
-``u_regs.settings[43]`` (``clk_cfg``). The table gives each group's worst path
-in functional mode from sign-off's path lists
+Every interface meets the budgets of `Port budgets`_. The functional view
+takes the mean arrival at the clock pin of ``u_cfg_cdc.snapshot[31]``
+(``clk_core``) and ``u_regs.settings[54]`` (``clk_cfg``). The table gives each
+group's worst path in functional mode from sign-off's path lists
 (``build/signoff/eauze_das_lanes8/timing/func/SS/sta.tsv`` and ``FF/sta.tsv``).
-Shift mode reads the same hold, and its scan ports keep over 6.5 ns of setup.
+Shift mode reads the same hold, and its scan ports keep over 6.6 ns of setup.
 
 ===================== ========= ============== ============= ================
 Interface             Budget    Setup at SS    Hold at FF    Run
 ===================== ========= ============== ============= ================
-Descriptor, west      613 ps    -9.04 ps       +5.26 ps      signoff-all-7
-Window fill, north    425 ps    +72.25 ps      +20.94 ps     signoff-all-7
-Results, east         380 ps    +124.39 ps     +53.29 ps     signoff-all-7
-Register port, south  2.0 ns    +1,294.71 ps   +16.96 ps     signoff-all-7
-Scan chains 0 to 14   282.9 ps  +256.73 ps     +17.13 ps     signoff-all-7
-Scan chain 15         1,200 ps  +2,624.18 ps   +22.24 ps     signoff-all-7
+Descriptor, west      613 ps    +1.44 ps       +11.17 ps     signoff-all-11
+Window fill, north    425 ps    +83.88 ps      +13.45 ps     signoff-all-11
+Results, east         380 ps    +105.53 ps     +54.45 ps     signoff-all-11
+Register port, south  2.0 ns    +1,283.12 ps   +13.58 ps     signoff-all-11
+Scan chains 0 to 14   282.9 ps  +265.48 ps     +26.29 ps     signoff-all-11
+Scan chain 15         1,200 ps  +2,625.09 ps   +21.91 ps     signoff-all-11
 ===================== ========= ============== ============= ================
 
 Timing at the descriptor port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both of the smallest margins start at ``desc_valid``. Setup at SS to
-``u_intake.desc_ready_reg/D`` reads -9.04 ps, the only endpoint of 13,596
-that misses, and hold at FF to ``u_intake.first_pass/D`` reads +5.26 ps in
-both modes. The two paths share the input buffer and the first two gates
-behind the pin.
-
-The setup path carries a hold buffer (``HB4xp67_ASAP7_75t_L``, 63.7 ps at SS)
-in front of ``desc_ready_reg``. It was placed by the hold repair of the ECO
-stage (``make lanes8-eco``), which inserted 102 hold buffers against -17.5 ps
-of hold at FF and then read a worst setup slack of +7.6 ps at SS in the
-flow's own timing. Sign-off counts the budget at SS from the clock pin of
-``u_router_hist.pixel[30]`` and reads -9.04 ps on this path. The hold stage
-(``make lanes8-hold``), which judges FF alone as sign-off does, read +5.26 ps
-in func and +13.98 ps in shift. No endpoint was under its 3.0 ps margin, so it
-made no flavour change.
-
-The hold margin is small because ``first_pass`` is clocked late against the
-point from which the budget counts. The FF hold check takes the mean arrival
-at the clock pin of ``u_fuse.g_entry[7].g_chunk[0].g_tag.tag_entry[3]``
-(216.4 ps, the mean at FF) with the early derate, at 199.0 ps. The capture
-clock of the register arrives with the late derate at 248.5 ps, 49.5 ps later,
-and none of it is given back, because the two branches part at the clock port.
-The data path takes 67.7 ps against the 62.4 ps that those 49.5 ps, 8 ps of
-uncertainty and 4.9 ps of library hold ask for. For the top this means:
+The smallest setup margin of the level starts at ``desc_valid``: +1.44 ps at
+SS to ``u_intake.context_load[0]/D``, and the same pin reaches
+``u_intake.in_valid/D`` with +11.17 ps of hold at FF. The pin's input buffer
+drives both, so a delay added on either side of the pin trades one against
+the other. For the top this means:
 
 * The register that drives ``desc_valid`` must be clocked at the block's mean
-  arrival, as for every port, and never earlier. At FF the top's ``clk_core``
-  reaches the block's pin 216.4 ps before that register.
-* At SS ``desc_valid`` must arrive 9.04 ps earlier than its 613 ps budget
-  allows until the block meets setup. The budget counts no delay outside the
-  block, so the clock-to-output of the top's register and its route to the
-  west edge add to the +5.26 ps of hold.
-* Flat timing of the top must confirm the hold path at FF in both modes,
-  because the sign-off command's closing notes report hold inside a block 4 to
-  6 ps worse there than alone. A delay on the top's side of the pin would
-  mend hold there only at the cost of setup at SS, which already misses.
+  arrival, as for every port. At SS the top's ``clk_core``
+  reaches the block's pin 359.3 ps before that register.
+* The budget of 613 ps counts no delay outside the block, and at SS the block
+  leaves only 1.44 ps of it.
+* Flat timing of the top must confirm both paths, because the sign-off
+  command's closing notes report hold inside a block 4 to 6 ps worse there
+  than alone.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The figures are one copy at TT (0.70 V, 25 C) with extracted wires, as in
-`Power`_. ``make lanes8-signoff`` runs ``make power-targets
+The figures are one copy at TT (0.70 V, 25 C) on the final stage's SPEF, as
+in `Power`_. ``make lanes8-signoff`` runs ``make power-targets
 TARGETS_STAGE=final`` with the derivative's settings, which simulates three
 bench runs on the final netlist and writes their activity and ``power.log`` to
 ``build/targets/lanes8/final/power/``. ``RUN.saif`` is the measurement window
@@ -673,23 +635,23 @@ and are estimates.
 Load          Activity      Window (ns)       Standard  Of full SRAMs      Copy total Run
                                               cells     load    (estimate) (estimate)
 ============= ============= ================= ========= ======= ========== ========== ================
-full load     workload.saif 2,173 to 6,083    30.01 mW  100%    23.89 mW   53.90 mW   signoff-all-7
-idle          idle.saif     185 to 3,957      2.72 mW   9.0%    23.85 mW   26.57 mW   signoff-all-7
-partial load  sparse.saif   2,135 to 6,420    9.54 mW   31.8%   23.86 mW   33.41 mW   signoff-all-7
+full load     workload.saif 2,173 to 6,083    34.29 mW  100%    23.89 mW   58.18 mW   signoff-all-11
+idle          idle.saif     185 to 3,957      2.92 mW   8.5%    23.85 mW   26.78 mW   signoff-all-11
+partial load  sparse.saif   2,135 to 6,420    10.77 mW  31.4%   23.86 mW   34.64 mW   signoff-all-11
 ============= ============= ================= ========= ======= ========== ========== ================
 
 Partial load is one descriptor every 64 cycles, a quarter of full load, and
 both power targets are met (the Eauze-DAS specification, section Power at
-eight lanes). Four copies at full load draw about 216 mW at TT (estimate).
+eight lanes). Four copies at full load draw about 233 mW at TT (estimate).
 The sign-off command's own figure, and the one for the top's IR-drop analysis,
-is 71.5 mW at TT on the run ``workload`` (seed 1), with its activity in
+is 71.3 mW at TT on the run ``workload`` (seed 1), with its activity in
 ``build/signoff/eauze_das_lanes8/activity/activity.tcl``. The SRAMs take
 48.0 mW of it, the typical-only Liberty plus 3 mW for each bank (estimate).
 
 At that power sign-off judged the block's static drop alone against the whole
 3%, as in `IR drop`_, with each net fed over its 82 M9 shapes. The drop was
-0.71% (4.96 mV) on VDD and 1.34% (9.41 mV) on VSS (estimates), which leaves
-2.29% and 1.66% for the top. The worst VDD point is at
+0.71% (4.96 mV) on VDD and 1.35% (9.43 mV) on VSS (estimates), which leaves
+2.29% and 1.65% for the top. The worst VDD point is at
 ``bank_clock_delay_36`` (70.44, 45.63 um) and the worst VSS point beside it
 at ``bank_clock_delay_37`` (70.44, 45.90 um), both at the north end of the pin
 channel between the first two history-map banks.
@@ -699,7 +661,7 @@ Views and make targets
 
 The scripts of release 1.x write the views, each Liberty model with its own
 corner only. The views that this section describes are those that run
-signoff-all-7 wrote.
+signoff-all-11 wrote.
 
 ======================= ================================================= =====================
 View                    File                                              Make target
@@ -730,12 +692,12 @@ Rate                             one head per 32 cycles one head per 16 cycles
 First beat after accept          20 cycles              16 cycles
 Die area                         25,283.6 um2           32,728.7 um2
 Supply pin shapes, each net      72                     82
-Copy at full load, TT (estimate) 41.58 mW               53.90 mW
-Sign-off power, TT (estimate)    64.8 mW                71.5 mW
-IR drop left, VDD / VSS          2.36% / 2.18%          2.29% / 1.66%
-``clk_core`` mean insertion, SS  376.7 ps               358.6 ps
-Setup at SS                      +11.5 ps               -9.04 ps
-Hold at FF                       +6.1 ps                +5.26 ps
+Copy at full load, TT (estimate) 44.01 mW               58.18 mW
+Sign-off power, TT (estimate)    64.6 mW                71.3 mW
+IR drop left, VDD / VSS          2.41% / 2.18%          2.29% / 1.65%
+``clk_core`` mean insertion, SS  376.5 ps               359.3 ps
+Setup at SS                      +8.3 ps                +1.4 ps
+Hold at FF                       +6.3 ps                +6.9 ps
 ================================ ====================== ======================
 
 The top must place its copies again for the new outline and pins, build its
@@ -749,56 +711,38 @@ defined as 8, or its ``LANES`` parameter set to 8. The SRAM keeps its macro entr
 Open items
 ----------
 
-Release 1.0.2 and the mend behind it are described in the project's run record
-Settings crossing after a second core reset. In run signoff-all-7 its sign-off
-ended with ``SIGNOFF PASS eauze_das: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, record``, and that of release 1.1.2 with ``SIGNOFF
-PASS eauze_das_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
-record``. Release 2.0.2 is not signed off (`Release 2.0.2 (eight lanes)`_).
-The items below stand in the list of open items (``signoff/pending``) or as
-known weaknesses of the final layout. A later run, signoff-all-8 at commit
-4269098, laid the three levels out again with a changed flow: its 1.0.2
-passed the sign-off command and the idle target (14.2%), its 1.1.2 was not
-built and its 2.0.2 missed hold at FF by 8.2 ps, so no release of that run
-replaces the views and figures of these notes (the project's README, Closed
-and open). Run signoff-all-9 lays the three levels out again with the flow of
-commit 15d4e1a, and these notes take only its outline, pins and power grid so
-far. It is also the first run of the whole-die GDS rules check (``make
-gds-rules``), which stands in for the sign-off DRC's sampled windows under the
-row ``gds_rules`` of ``signoff/pending``. On signoff-all-7's layout the idle
-figure below is not a listed row: the locked list of open items takes no new
-row.
+In run signoff-all-11 every level ended with SIGNOFF PASS: ``eauze_das: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, record``,
+``eauze_das_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
+record`` and ``eauze_das_lanes8: 29 passed`` with the same five not
+applicable. Every own check passed but partial-load power at 1.0.2 and
+1.1.2, so the design is not signed off. The items below stand in the list of
+open items (``signoff/pending``) or as known weaknesses of the final layouts.
 
 ====================================== ===================================== ==================
 Item                                   Figure                                Run
 ====================================== ===================================== ==================
-Partial-load power                     57.4% of full load, against 45%       signoff-all-7
+Partial-load power, 1.x                56.7% of full load, against 45%       signoff-all-11
                                        (standard cells, typical corner)
-Idle power                             15.01% of full load, against 15%      signoff-all-7
-Setup margin at SS                     +11.5 ps, on an input port path       signoff-all-7
+Setup margin at SS, 1.x                +8.3 ps, on an input port path        signoff-all-11
                                        (``desc_data[259]``)
-Hold margin at FF                      +6.1 ps, ``desc_data[37]`` to         signoff-all-7
-                                       ``u_intake.in_data[37]/D``
-DRC coverage                           52 of the 260 windows that the deck   signoff-all-7
-                                       draws
-Spare groups between bank rows, 1.1.2  0 of 81, the nearest up to 49 um away signoff-all-7
-Flat timing of the top                 not run
-Top power grid against the abstract    not built
-Setup at SS (release 2.0.2)            -9.04 ps, on an input port path       signoff-all-7
+Hold margin at FF, 1.x                 +6.3 ps, a scan path to               signoff-all-11
+                                       ``u_win_cur.bank_write_data[29]``
+Setup margin at SS, 2.0.2              +1.4 ps, on an input port path        signoff-all-11
                                        (``desc_valid``)
-Hold margin at FF (release 2.0.2)      +5.26 ps, ``desc_valid`` to           signoff-all-7
-                                       ``u_intake.first_pass/D``, within
-                                       the 4 to 6 ps that flat timing can
-                                       take
-DRC coverage (release 2.0.2)           69 of the 345 windows that the deck   signoff-all-7
-                                       draws
-Flat timing of a top (release 2.0.2)   not run
-Whole-die GDS rules, every level       not measured yet
+Hold margin at FF, 2.0.2               +6.9 ps, a scan path to               signoff-all-11
+                                       ``u_warp.sin_y_high[4]``
+DRC coverage                           52 of 260 windows at 1.x, 69 of 345   signoff-all-11
+                                       at 2.0.2; ``make gds-rules`` judges
+                                       the whole die for cuts and short-edge
+                                       gaps (``gds_rules``)
+Spare groups between bank rows, 1.1.2  0 of 80, the nearest up to 40 um away signoff-all-11
+Flat timing of a top                   not run
+Top power grid against the abstract    not built
 ====================================== ===================================== ==================
 
 The partial-load target cannot be met at four lanes, because one descriptor
 every 64 cycles is half the full rate, as derived in the Eauze-DAS
 specification, section Power at idle and partial load. Flat timing of a top
-can read hold inside a block a few picoseconds worse than the block alone. The
-block keeps 6.1 ps at FF, 15.1 ps at SS and 11.0 ps at TT, and a top's flat run
-should confirm them.
+can read hold inside a block a few picoseconds worse than the block alone, and
+a top's flat run should confirm the margins above.

@@ -109,3 +109,60 @@ and 2.0.2 were in their final stages. Its build went with the machine, so the
 run gave no verdict and nothing of it is in ``runs/signoff.csv``. Of its own
 checks at 1.0.2, ``make clock-targets`` and ``make design-targets`` had passed
 and ``make power-targets`` had failed on the listed sparse figure (56.7%).
+
+Run signoff-all-11
+------------------
+
+The run started from a clean checkout of dd0c70e at 06:21:56 UTC. Every stage
+up to the ECO stages gave what signoff-all-10 gave (18,041 router markers
+after the first pass at 1.0, the same slack before and after each ECO stage,
+and the same two ECO1 rounds with ``spare_51`` taken out), and the machine kept
+at least 8.6 GB free throughout. With the lock, the 1.0 detailed routes took
+3,149 and 3,260 s at 8 threads and the 2.0 ones 4,368 and 4,549 s at 7
+threads. The first pass ended at 10:43:53 with status 2, after 4 h 22 min:
+
+===== ================ ============================ ========================= =========== ==========
+Level Route stage      ECO stage, flow's timing     Sign-off                  Setup at SS Hold at FF
+===== ================ ============================ ========================= =========== ==========
+1.0.2 -13.2 / -5.3 ps  87 cells, +5.4 / +6.3 ps     PASS, 29 passed           +8.3 ps     +6.3 ps
+1.1.2 \-               2 rounds, +7.2 / +6.3 ps     PASS, 30 passed           +8.3 ps     +6.3 ps
+2.0.2 +2.6 / -9.7 ps   105 cells, +1.9 / +6.9 ps    PASS, 29 passed           +1.4 ps     +6.9 ps
+===== ================ ============================ ========================= =========== ==========
+
+The slack pairs are setup at SS and hold at FF. Sign-off's DRC found no
+marker at any level, and ``make gds-rules-step`` passed on each whole final
+GDS (the figures are in the ``gds_rules`` row of ``signoff/pending``). The
+2.0 hold stage, which judges FF alone, read +6.91 ps in func and +13.06 ps in
+shift and changed nothing.
+
+The status came from ``make power-targets`` at 1.1.2, which failed with ``697
+drivers without parasitics``. We listed them with
+``report_parasitic_annotation -report_unannotated`` on the 1.1.2 database: 640
+are the open outputs of the 80 spare groups and 57 the outputs that 1.0.2
+has too, none of which drives a load, so none has a wire to annotate. From
+630de5f the script counts a driver against its 0.5% bar only when its net
+reaches another pin. Run by hand on the 1.1.2 database, it passed that bar
+with the whole SPEF (0 of 56,826 without parasitics, 697 without load) and
+failed with the SPEF cut to its first ten nets (``55922 drivers without
+parasitics``). The clone was then moved to ecae8ab, which also gives the
+``partial_power`` and ``gds_rules`` rows this run's figures, and ``make
+signoff`` was run again in it. Every stage was up to date, so only the power
+targets and the three sign-off commands ran again, from 10:44:32 to 11:17:44,
+and it exited with status 0. The three verdicts and every sign-off figure
+equalled those of the first pass, and the own checks all passed but the
+listed sparse share at 1.0.2 and 1.1.2 (``OPEN partial_power (listed)``).
+
+Power on each level's own wires, standard cells at TT:
+
+===== ========== ========== ========== ======= =======
+Level Workload   Idle       Sparse     Idle    Sparse
+===== ========== ========== ========== ======= =======
+1.0.2 20.118 mW  2.762 mW   11.410 mW  13.7%   56.7%
+1.1.2 20.118 mW  2.762 mW   11.410 mW  13.7%   56.7%
+2.0.2 34.29 mW   2.92 mW    10.77 mW   8.5%    31.4%
+===== ========== ========== ========== ======= =======
+
+The sparse share at four lanes stays open as ``partial_power``. Not checked in
+this run: flat timing of a top on these views, and a top's power grid against
+their abstract.
+

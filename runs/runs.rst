@@ -101,6 +101,10 @@ power-probe-1    none     stock gcd, power  \-       \-        \-       \-      
 signoff-all-10   02e0966  1.0.2, ECO stage  +5.4     \-        +6.3     \-       \-    stopped, sign-off   `layout_signoff.rst`_
 signoff-all-10   02e0966  ECO1 on 1.0.2     +7.2     \-        +6.3     \-       0     stopped, views      `layout_signoff.rst`_
 signoff-all-10   02e0966  2.0.2             \-       \-        \-       \-       \-    stopped, final      `layout_signoff.rst`_
+signoff-all-11   dd0c70e  clean, 1.0.2      +8.3     0.0       +6.3     \-       0     50,362 cells        `layout_signoff.rst`_
+signoff-all-11   dd0c70e  ECO1 on 1.0.2     +8.3     0.0       +6.3     \-       0     50,308 cells        `layout_signoff.rst`_
+signoff-all-11   dd0c70e  2.0.2             +1.4     0.0       +6.9     \-       0     82,729 cells        `layout_signoff.rst`_
+signoff-all-11   ecae8ab  resumed, 3 levels \-       \-        \-       \-       \-    power, sign-off     `layout_signoff.rst`_
 ================ ======== ================= ======== ========= ======== ======== ===== =================== ===========================
 
 From route-2 on, slack is on extracted wires: the stage's own extraction for
@@ -238,6 +242,9 @@ ended; its 1.0.2 row is sign-off's figures. Power-probe-1 is the flow's stock
 without its SPEF after ``extract_parasitics``.
 Signoff-all-10 is the same from a clean checkout of 02e0966, stopped when its
 session ended, and its slack is that of the ECO stages' own timing.
+Signoff-all-11 is the same from a clean checkout of dd0c70e, resumed in its
+clone at ecae8ab, where only the power targets and the sign-off commands ran
+again; its rows are sign-off's figures.
 
 The project's own checks of utilization, Vt mix, gating share, port register
 skew, clock slew and idle and partial power on the placed and clock-tree

@@ -25,50 +25,48 @@ configuration reset, while the first one's settings are on their way.
 
 | Target | Goal | 1.0.2 | 1.1.2 | 2.0.2 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 | FAIL, not built | FAIL, hold |
-| Bench, gate simulation | twelve runs pass | 16 of 16; 24 of 24 | 16 of 16; not built | 16 of 16; 24 of 24 |
-| Equivalence to synthesis and RTL | proved | pass | not built | pass |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 | PASS, 30 | PASS, 29 |
+| Bench, gate simulation | twelve runs pass | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 |
+| Equivalence to synthesis and RTL | proved | pass | pass | pass |
 | Faults caught | every one | 13 of 13 | 1 of 1 (its own) | 18 of 18 |
 | Mutants, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 100% / 100% |
 | Cycles per head; first beat | 32 (2.0: 16); 20 | 32; 20 | 32; 20 | 16; 16 |
-| Die area | 25,284 um2 (2.0: 32,729) | 25,283.6 um2 | not built | 32,728.7 um2 |
-| Setup, SS / TT / FF | no violation | +2.2 / +96.8 / +138.9 ps | not built | +8.4 / +99.1 / +147.8 ps |
-| Hold, SS / TT / FF | no violation | +15.1 / +13.4 / +6.2 ps | not built | +11.2 / +8.3 / -8.2 ps |
-| Port register skew, SS / TT / FF | 47.15 ps | 24.8 / 19.4 / 21.4 ps | not built | 16.5 / 17.7 / 22.0 ps |
-| Clock-pin slew | 60 ps | 25.1 ps | not built | 27.5 ps |
-| DRC, LVS, opens, shorts | clean | sign-off clean; short-edge gaps not measured | not built | sign-off clean; 16 V8 cuts outside M8, gaps not measured |
-| Static IR drop, VDD / VSS | 3% | 0.59% / 0.82% (est.) | not built | 0.71% / 1.34% (est.) |
-| Power at TT, workload | none | 64.6 mW, 48.1 of it SRAM (est.) | not built | 71.3 mW, 48.0 of it SRAM (est.) |
-| Idle; one descriptor per 64 cycles | 15%; 45% of full | 14.2%; 57.0%, open | not built | 8.7%; 31.6% |
-| Scan shift, reset, operand hold | pass | pass | reset pass; others not built | pass |
-| Utilization, floorplan / final | 53% | 53.01% / 57.68% | not built | 52.95% / 56.72% |
-| Gated flops; SLVT share | 90%; 25% | 94.99%; 0.73% | not built | 95.95%; 0.19% |
-| Standard cells, synthesized / final | about 50,000 | 50,362 / 54,890 | 50,308 / not built | 82,729 / 86,591 |
+| Die area | 25,284 um2 (2.0: 32,729) | 25,283.6 um2 | 25,283.6 um2 | 32,728.7 um2 |
+| Setup, SS / TT / FF | no violation | +8.3 / +94.6 / +135.8 ps | +8.3 / +94.6 / +135.2 ps | +1.4 / +99.6 / +148.9 ps |
+| Hold, SS / TT / FF | no violation | +20.2 / +14.6 / +6.3 ps | +20.2 / +14.6 / +6.3 ps | +19.1 / +12.3 / +6.9 ps |
+| Port register skew, SS / TT / FF | 47.15 ps | 24.2 / 21.8 / 23.8 ps | 24.2 / 21.8 / 23.8 ps | 16.5 / 15.8 / 20.1 ps |
+| Clock-pin slew | 60 ps | 25.3 ps | 25.3 ps | 27.2 ps |
+| DRC, LVS, opens, shorts | clean | clean | clean | clean |
+| Whole-die cuts and short-edge gaps | none | none | none | none |
+| Static IR drop, VDD / VSS | 3% | 0.59% / 0.82% (est.) | 0.59% / 0.82% (est.) | 0.71% / 1.35% (est.) |
+| Power at TT, workload | none | 64.6 mW, 48.1 of it SRAM (est.) | 64.6 mW, 48.1 of it SRAM (est.) | 71.3 mW, 48.0 of it SRAM (est.) |
+| Idle; one descriptor per 64 cycles | 15%; 45% of full | 13.7%; 56.7%, open | 13.7%; 56.7%, open | 8.5%; 31.4% |
+| Scan shift, reset, operand hold | pass | pass | pass | pass |
+| Utilization, floorplan / final | 53% | 53.01% / 57.68% | 53.01% / 58.01% | 52.95% / 56.72% |
+| Gated flops; SLVT share | 90%; 25% | 94.99%; 0.74% | 93.55%; 0.73% | 95.95%; 0.19% |
+| Standard cells, synthesized / final | about 50,000 | 50,362 / 54,887 | 50,308 / 55,609 | 82,729 / 86,592 |
 
-The table gives run signoff-all-8: `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from a clean checkout of `4269098` with an empty
-`build/`, the locked folder beside it and an empty HOME. Its layouts predate
-the floorplan and routing mends below, and its idle and partial-load shares
-(`make power-targets`) are of the cell pins alone, without wire capacitance.
-Sign-off's own workload power counts the wires. Sign-off's own figures are in
-`runs/signoff.csv`, the own checks' in their logs under `build/targets/`, and
-the activity behind each power figure in `build/targets/*/power/`. Estimates
-rest on the SRAM's typical-only Liberty.
+All figures come from run signoff-all-11: `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of `dd0c70e` with an empty
+`build/`, the locked folder beside it and an empty HOME, resumed at `ecae8ab`
+after a fault of the power script. Sign-off's own figures are in
+`runs/signoff.csv`. The own checks write their logs under `build/targets/`,
+and the activity behind each power figure lands beside them
+(`build/targets/final/power/`, `eco1/final/power/` and `lanes8/final/power/`,
+one `RUN.saif` for each bench run). Idle and partial load are the standard
+cells' power at TT on the final stage's extracted wires. Sign-off's DRC
+samples windows, so the whole final GDS is judged for cuts and short-edge
+gaps by `make gds-rules`. Estimates rest on the SRAM's typical-only Liberty.
 
 ## Closed and open
 
-The design is not signed off. That needs one `make signoff` from a clean
-checkout that gives SIGNOFF PASS at every level with every own check passing,
-and no run of the current flow (`dd0c70e`) has finished yet. Run
-signoff-all-11, from a clean checkout of `dd0c70e`, is building the three
-levels. The last finished layout of each level is:
-
-| Level | Run, commit | Verdict | What the layout carries |
-|---|---|---|---|
-| 1.0.2 | signoff-all-9, `15d4e1a` | `SIGNOFF PASS eauze_das: 29 passed` | every mend; `make gds-rules` passed on its whole GDS; power of pins alone |
-| 1.1.2 | signoff-all-7, `d8d3612` | `SIGNOFF PASS eauze_das_eco1: 30 passed` | the crossing mend; routed with the kit's LEF, short-edge gaps never measured; power of pins alone |
-| 2.0.2 | signoff-all-8, `4269098` | FAIL, hold -8.2 ps at FF | the crossing mend; 16 V8 cuts outside the M8 ring; short-edge gaps never measured; power of pins alone |
+All three levels give SIGNOFF PASS in one `make signoff`, and every own check
+passes but the listed `partial_power` at 1.0.2 and 1.1.2. The design is
+therefore not signed off: one descriptor per 64 cycles draws 56.7% of
+full-load power at four lanes, against 45%, and four lanes cannot meet that
+target, since one descriptor per 64 cycles is half their full rate. Release
+2.0.2 meets it with 31.4%.
 
 The three x.2 releases carry the RTL of `83e18dd`: a core without settings
 loads only a request that its synchronizer raises 15 `clk_core` cycles or more
@@ -76,34 +74,23 @@ after its reset ended, so it takes no set from before a configuration reset
 that follows its own within 8 ns, whatever core resets came before. The
 crossing testbench's `second_core_reset` fails on the RTL before it and
 passes on it ([Settings crossing after a second core reset](runs/second_core_reset.rst)).
-The earlier releases 1.0 (`1e16a19`), 1.1 (`a786530`) and 2.0 (`291098e`)
-carry the crossing fault after both resets (Eauze-DAS design review, D15), and
-1.0.1, 1.1.1 and 2.0.1 (`a88c6fa`) the case of a second core reset.
+Their layouts keep the banks' grid halo off the M8 core ring and are routed
+with a run-time technology LEF (25 nm end-of-line spacing on M1 to M3, V1
+pads inside the pins), so that no V8 cut stands outside M8 and M9 and no
+short-edge gap is drawn ([Cuts and short-edge gaps over the whole die](runs/layout_rules.rst),
+[Sign-off of the layout-rule mends](runs/layout_signoff.rst)).
 
-The flow of `15d4e1a` and later keeps the banks' grid halo off the M8 core
-ring and routes with a run-time technology LEF (25 nm end-of-line spacing on
-M1 to M3, V1 pads inside the pins), so that no V8 cut stands outside M8 and
-M9 and no short-edge gap is drawn. Releases 2.0 and 2.0.1 carry 16 V8 cuts
-outside the M8 ring (x = 62.671 um, y = 2.84 to 3.64 um and 141.08 to 141.88
-um, the kit's V8.AUX.1). No release before `15d4e1a` was measured for
-short-edge gaps, and the flow's stock `gcd`, routed with the kit's LEF, had 82
-on M1 and 8 on M3 ([Cuts and short-edge gaps over the whole die](runs/layout_rules.rst)).
-Sign-off's DRC passed on all of them, because it samples 10 um windows of a
-die this large and its deck flags a short edge only against another short
-edge. `make signoff` therefore fails a level whose whole final GDS breaks
-either rule (`make gds-rules-step`).
-
-`make power-targets` reads each level's final SPEF from `02e0966` on. Every
-figure of that script from an earlier run, the table's idle and partial-load
-shares and the integration notes' standard-cell power included, is of the cell
-pins alone. On the 1.0.2 layout of run
-signoff-all-10 wires raised the standard cells' workload power from 17.518 to
-20.118 mW ([Sign-off of the layout-rule mends](runs/layout_signoff.rst)).
+The earlier releases carry faults. Releases 1.0 (`1e16a19`), 1.1
+(`a786530`) and 2.0 (`291098e`) carry the crossing fault after both resets
+(Eauze-DAS design review, D15), and 1.0.1, 1.1.1 and 2.0.1 (`a88c6fa`) the
+case of a second core reset. Releases 2.0 and 2.0.1 carry 16 V8 cuts outside
+the M8 ring (x = 62.671 um, y = 2.84 to 3.64 um and 141.08 to 141.88 um, the
+kit's V8.AUX.1). None of them was measured for short-edge gaps, and the
+flow's stock `gcd`, routed with the kit's LEF, had 82 on M1 and 8 on M3.
+Their power-target figures are of the cell pins alone, without wires.
 
 Open:
-- Sign-off of 1.0.2, 1.1.2 and 2.0.2 in one run (signoff-all-11 is running).
-- `partial_power` at 1.x (listed): one descriptor per 64 cycles is half the
-  four-lane full rate, against a target of 45% of full-load power.
+- `partial_power` at 1.x (listed).
 - `gds_rules`: sign-off's DRC samples windows and misses short-edge gaps
   against long edges; `make gds-rules` stands in.
 - The 1.x flow loads both corners in one session, and sign-off one, so their
@@ -134,7 +121,10 @@ spacing on M1 to M3 (`scripts/tech_lef.py`), which every stage reads.
 - `make signoff` builds all three levels through GDS and views, runs the own
   checks and the sign-off command at each (`SIGNOFF_ARGS=--record` writes
   `runs/signoff.csv`). The 1.x chain runs at 8 threads beside 2.0 at 7, and
-  once 1.0's views exist its checks run beside the ECO1 layout. It fails on
+  once 1.0's views exist its checks run beside the ECO1 layout. The
+  eight-lane detailed routes and ECO1's routing rounds take turns on a lock
+  (`build/signoff.lock`), because two of them side by side need about 45 GB.
+  It fails on
   any failure but a miss that `signoff/pending` lists, which it prints as
   open. A level whose final GDS breaks a whole-die rule fails
   (`make gds-rules-step`).
@@ -153,12 +143,13 @@ spacing on M1 to M3 (`scripts/tech_lef.py`), which every stage reads.
   reads its final stage's SPEF.
 
 A stage runs again only when the content of its inputs or its settings
-changes, and the thread count is one of them. CI passed at `4269098` in
-1,317 s with the locked folder beside a clean clone and an empty HOME (ci-12),
-and at `a6f3da5` in 1,812 s on an otherwise idle machine (ci-10). From an
-empty `build/`, `make signoff` at `4269098` built and judged all three levels
-in 4 h 8 min, largest process 23.1 GB, and exited with status 2
-(signoff-all-8). The block's use at a top is in
+changes, and the thread count is one of them. CI passed on the last landing
+in 1,259 s with the locked folder beside a clean clone and an empty HOME. From
+an empty `build/`, `make signoff` at `dd0c70e` built and judged all three
+levels in 4 h 22 min, with at least 8.6 GB of the machine's 48 GB free
+throughout, and exited with status 2 on the power script's fault at 1.1.2
+(signoff-all-11). Resumed at `ecae8ab`, it ran only the power targets and
+the sign-off commands again, in 33 min, and exited with status 0. The block's use at a top is in
 [Eauze-DAS integration](doc/integration.rst), its function in the
 [specification](doc/specification.rst) and [interface](doc/interface.rst), and
 every run in [Runs](runs/runs.rst).
@@ -168,15 +159,20 @@ every run in [Runs](runs/runs.rst).
 The run records and the design review give each in full.
 - One mutant survives at every level (the reset value of `u_intake.point_first`).
 - The four reset synchronizer flops are not in the scan chains.
-- Sign-off's DRC draws 52 of 260 windows at 1.0, and its deck flags a short
-  edge only against another short edge; `make gds-rules` stands in over the
-  whole die for the cut and short-edge rules alone.
-- The ECO stages route every net again, and with the short-edge rules one detailed route of 1.0 takes 2 h 12 min at 8 threads (signoff-all-9).
+- Sign-off's DRC draws 52 of 260 windows at 1.x and 69 of 345 at 2.0, and its
+  deck flags a short edge only against another short edge; `make gds-rules`
+  stands in over the whole die for the cut and short-edge rules alone.
+- The ECO stage routes every net again unless Vt flavour changes alone meet
+  every slack, and in signoff-all-11 neither ECO stage could keep its route
+  (a slew miss at 1.0, hold at -6.3 ps after flavour changes at 2.0). Each detailed
+  route of every net took 3,149 to 3,260 s at 1.0 (8 threads) and 4,368 to
+  4,549 s at 2.0 (7 threads), with up to 23.3 GB at 2.0.
 - ECO1's routing rests on the checker, since the router ignores held shapes.
-- No ECO1 spare group lies between the bank rows at 1.1.1, so a change there routes up to 36 um.
+- No ECO1 spare group lies between the bank rows at 1.1.2, so a change there routes up to 40 um.
 - The ECO1 patch is found by random simulation, and `equiv` is its proof.
 - After database edits, routing must estimate from placement (EST-0104).
-- Hold at FF and setup at SS leave only a few ps at each level (see the table).
+- Hold at FF and setup at SS leave only a few ps at each level (see the table),
+  and 2.0.2 keeps 1.4 ps of setup at SS on `desc_valid`.
 - The clock tree stage judges each balancing move on the arrivals from before its round, so moves onto one net add up (eight u_fuse entry gates onto one buffer at 1.0.2).
 - Chains stitched by leaf carry more wire than chains stitched by location.
 - Equivalence holds `scan_en` and `test_mode` at 0.
